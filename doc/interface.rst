@@ -1,0 +1,161 @@
+Aloe-DMS interface specification
+================================
+
+This is what is seen at the ports and registers of ``aloe_dms``. The arithmetic
+and the frame timing are in the Aloe-DMS specification.
+
+Ports
+-----
+
+===================  =====  =====  ===========  ========================================================
+Port                 Dir    Bits   Clock        Use
+===================  =====  =====  ===========  ========================================================
+``pix_clk``          in     1                   pixel clock, 126 MHz
+``pix_rst_n``        in     1      async        pixel-domain reset, active low
+``raw_valid``        in     1      pix_clk      raw beat offered
+``raw_ready``        out    1      pix_clk      raw beat taken
+``raw_data``         in     24     pix_clk      two 12-bit pixels, even pixel in 11:0
+``raw_sof``          in     1      pix_clk      first beat of a frame
+``raw_eol``          in     1      pix_clk      last beat of a row
+``mv_valid``         in     1      pix_clk      vector offered
+``mv_ready``         out    1      pix_clk      vector taken
+``mv_data``          in     32     pix_clk      ``{vertical[15:0], horizontal[15:0]}``, signed pixels
+``mv_sof``           in     1      pix_clk      first vector of a frame
+``map_in_valid``     in     1      pix_clk      previous map word offered
+``map_in_ready``     out    1      pix_clk      previous map word taken
+``map_in_data``      in     64     pix_clk      16 codes, leftmost block in 3:0
+``map_in_sof``       in     1      pix_clk      first word of a map frame
+``map_out_valid``    out    1      pix_clk      current map word offered
+``map_out_ready``    in     1      pix_clk      current map word taken
+``map_out_data``     out    64     pix_clk      16 codes, leftmost block in 3:0
+``map_out_sof``      out    1      pix_clk      first word of a map frame
+``rgb_valid``        out    1      pix_clk      RGB beat offered
+``rgb_ready``        in     1      pix_clk      RGB beat taken
+``rgb_data``         out    72     pix_clk      two ``{R, G, B}`` pixels, even pixel in 35:0
+``rgb_sof``          out    1      pix_clk      first beat of a frame
+``rgb_eol``          out    1      pix_clk      last beat of a row
+``reg_clk``          in     1                   register clock, 50 MHz, asynchronous to ``pix_clk``
+``reg_rst_n``        in     1      async        register-domain reset, active low
+``reg_req``          in     1      reg_clk      request
+``reg_write``        in     1      reg_clk      1 for a write
+``reg_addr``         in     8      reg_clk      register address
+``reg_wdata``        in     32     reg_clk      write data
+``reg_ack``          out    1      reg_clk      request done, one cycle
+``reg_rdata``        out    32     reg_clk      read data, valid with ``reg_ack``
+``test_mode``        in     1      static       1 in scan test
+``scan_en``          in     1      static       1 while shifting
+``scan_in``          in     9      scan clock   chain inputs, 0 to 7 on ``pix_clk``, 8 on ``reg_clk``
+``scan_out``         out    9      scan clock   chain outputs
+===================  =====  =====  ===========  ========================================================
+
+Every input is captured in a flip-flop at the port and every output comes from
+one, with two exceptions: ``rgb_ready`` and ``map_out_ready`` control the
+output registers' load directly, so that a beat can move in every cycle.
+
+Streams
+-------
+
+All five streams are valid/ready on ``pix_clk``. A beat moves in a cycle where
+valid and ready are both high. A source must hold its beat, flags included,
+until it moves, and may raise valid without waiting for ready. ``raw_ready``,
+``mv_ready`` and ``map_in_ready`` may be low in any cycle, and may fall without
+a beat having moved. ``rgb_valid`` and ``map_out_valid`` stay high with their
+beat unchanged until it moves.
+
+The order of RGB beats and map words is raster order. A frame on ``rgb`` is
+always whole: ``H`` rows of ``W / 2`` beats, the first with ``rgb_sof`` and
+the last of each row with ``rgb_eol``.
+
+Register port
+-------------
+
+A request is ``reg_req`` high with ``reg_write``, ``reg_addr`` and
+``reg_wdata``, all held until ``reg_ack``. ``reg_ack`` is high for one cycle,
+two to four cycles after the request is first seen, with ``reg_rdata`` valid for
+a read. The requester then drops ``reg_req`` for at least one cycle before the
+next request; a request that stays high after its ``reg_ack`` is not taken
+again. A write to a read-only or unused address is acknowledged and ignored,
+and a read of an unused address returns 0.
+
+Registers
+---------
+
+======  ==========  ====  ===========  ==========  =====================================================
+Addr    Name        Acc   Bits         Reset       Meaning
+======  ==========  ====  ===========  ==========  =====================================================
+0x00    ID          RO    31:0         see text    ``0xA10D`` in 31:16, ``DIRECTIONS`` in 15:8, 1 in 7:0
+0x01    CONTROL     RW    0            1           ``MAP_EN``, map hysteresis
+\                         1            1           ``LEFT_EN``, left-neighbour hysteresis
+\                         2            1           ``MAP_OUT_EN``, send the current map
+\                         5:4          0           ``BAYER``, colour filter order
+0x02    GEOMETRY    RW    11:0         1920        ``WIDTH`` in pixels
+\                         27:16        1080        ``HEIGHT`` in pixels
+0x03    THRESHOLD   RW    15:0         64          ``T_MAP``
+\                         31:16        32          ``T_LEFT``
+0x04    FRAMES      RO    15:0         0           frames completed on ``rgb``
+\                         31:16        0           framing errors
+0x05    MISSES      RO    15:0         0           pixel rows with a missing map row
+\                         31:16        0           pixel rows with a missing vector row
+0x06    DROPS       RO    15:0         0           map frames cut short on ``map_out``
+\                         31:16        0           raw beats discarded while waiting for ``raw_sof``
+======  ==========  ====  ===========  ==========  =====================================================
+
+Unlisted bits read 0. ``WIDTH`` is stored rounded down to a multiple of 4 and
+clamped to 64 to 2,048, and ``HEIGHT`` clamped to 8 to 2,048. The counters of
+0x04 to 0x06 are kept in the pixel domain, saturate at 65,535 and are cleared by
+a pixel-domain reset. Their register copies are renewed continuously, each
+within 40 ``reg_clk`` cycles of a change. A map row counts as missing only while
+``MAP_EN`` is 1 and a map is used, and MISSES counts each pixel row once.
+
+Settings transfer
+-----------------
+
+A write to CONTROL, GEOMETRY or THRESHOLD reads back at once. The register
+domain then sends the whole settings word to the pixel domain, which holds it
+and makes it active at the ``raw_sof`` beat that starts the next frame. A
+transfer is a toggle handshake: the sending side holds the word until the
+receiving side acknowledges it, so the word never changes while it is taken.
+Writes during a transfer are sent in a further transfer once it ends. Two
+writes that both reach the pixel domain before a frame starts take effect
+together at that frame. Which of two frames a write lands in, when it is made
+within about 12 ``reg_clk`` cycles of the ``raw_sof`` beat, is free.
+
+Resets
+------
+
+``pix_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously
+and released through a two-stage synchronizer in its own domain. In
+``test_mode`` the pins drive the flip-flops' resets directly. Each must be held
+low for at least 100 ns, which is 13 ``pix_clk`` and 5 ``reg_clk`` cycles.
+
+While a domain is in reset it holds every valid, ready and ``reg_ack`` that it
+drives low, so no port accepts or offers a transfer. A domain's logic leaves
+reset two of its own cycles after its pin rises, and accepts a transfer from
+then on.
+
+Each domain also sees the other's reset, asserted at once and released through
+its own synchronizer. While it does, it starts no transfer to the other
+domain, ignores the other's handshake signals, and afterwards takes the other
+side's present handshake state as its reference. A reset of one domain alone
+therefore neither makes nor loses a transfer.
+
+=====================  =========================================================================
+Reset                  Outcome
+=====================  =========================================================================
+``pix_rst_n`` alone    The pipeline, queues, map and vector state, counters and active settings
+                       are cleared. The input waits for ``raw_sof``. Map and vector streams
+                       wait for their next flagged word. The register domain then sends the
+                       current settings again, which take effect at the next frame; a frame
+                       that starts before they arrive runs on the reset values.
+``reg_rst_n`` alone    The registers return to their reset values and are sent to the pixel
+                       domain, which takes them at the next frame. The counter copies read 0
+                       until renewed. Traffic on the streams goes on unchanged.
+both                   Both of the above.
+=====================  =========================================================================
+
+Scan
+----
+
+In scan shift mode (``test_mode`` and ``scan_en`` high) both clock pins carry
+the 20 MHz shift clock. Chains 0 to 7 hold the pixel domain's flip-flops and
+chain 8 the register domain's, so no chain crosses a clock.

@@ -1,0 +1,293 @@
+Aloe-DMS specification
+======================
+
+Aloe-DMS is the temporally stabilized demosaic engine of the dashcam and
+action-camera image signal processor. It takes Bayer raw from the sensor front
+end at two pixels per cycle and returns full RGB at the same rate, which is
+1080p100 on the sensor's 2,240 x 1,125 raster with a 126 MHz pixel clock. It is
+one flat block, ``aloe_dms``, on IHP SG13G2, with 15 single-port SRAM macros
+from the current memory release and no instance of the withdrawn 512x64 macro.
+
+Ports, protocols, registers and resets are specified in the interface
+specification (``interface.rst``). This document gives the arithmetic, the
+frame structure, the timing seen at the ports, the memories, the floorplan and
+the clocking. The reference model (``tb/aloe_dms_model.sv``) implements the
+arithmetic and frame rules of this document and nothing else.
+
+Terms
+-----
+
+``W`` and ``H`` are the frame width and height in pixels (registers ``WIDTH``
+and ``HEIGHT``). A beat is two horizontally adjacent pixels. ``NB = W / 2`` is
+the number of beats in a row. Beat ``c`` of row ``y`` holds pixels ``2c``
+(even, low half of the data) and ``2c + 1``. ``D`` is the build parameter
+``DIRECTIONS``. Integer division rounds toward minus infinity (``div``), and
+``>>>`` is an arithmetic right shift. ``clamp(v, a, b)`` is ``min(max(v, a), b)``.
+
+Bayer phase
+-----------
+
+``p(x, y)`` is the 12-bit raw value at column ``x`` and row ``y``. The setting
+``BAYER`` (2 bits) selects the colour filter order of the top-left 2 x 2 cell:
+0 is RGGB, 1 is GRBG, 2 is GBRG and 3 is BGGR. With ``u = x xor BAYER[0]`` and
+``v = y xor BAYER[1]`` (least significant bits only), the site is red where
+``u`` and ``v`` are even, blue where both are odd, and green otherwise.
+
+Edge mirroring
+--------------
+
+Every access outside the frame is mirrored about the edge pixel, which keeps
+the Bayer phase: column ``-1`` reads column 1, ``-2`` reads 2, ``W`` reads
+``W - 2`` and ``W + 1`` reads ``W - 3``; rows alike with ``H``. The same rule
+applies to raw values, green values and direction codes.
+
+Window
+------
+
+For a centre pixel ``(x, y)`` the window is ``w[j][i] = p(x - 2 + i, y - 2 + j)``
+for ``i, j`` in 0 to 4 (row ``j``, column ``i``), with mirroring.
+
+Gradients
+---------
+
+Four basic gradients are sums of five absolute differences of same-colour
+pairs. Each is at most 5 x 4,095 and fits in 15 bits.
+
+====  ===========  =====================================================================================================
+Name  Angle        Sum of absolute differences
+====  ===========  =====================================================================================================
+G0    0 (across)   ``w20-w22``, ``w22-w24``, ``w11-w13``, ``w21-w23``, ``w31-w33``
+G1    45           ``w00-w22``, ``w22-w44``, ``w11-w33``, ``w10-w32``, ``w12-w34``
+G2    90 (down)    ``w02-w22``, ``w22-w42``, ``w11-w31``, ``w12-w32``, ``w13-w33``
+G3    135          ``w04-w22``, ``w22-w40``, ``w13-w31``, ``w14-w32``, ``w12-w30``
+====  ===========  =====================================================================================================
+
+Here ``wji`` is ``w[j][i]``, and angles are in degrees with rows counting down,
+so 45 runs from top left to bottom right. ``G4`` denotes ``G0``.
+
+Directions
+----------
+
+Direction ``k`` (0 to ``D - 1``) lies at ``180 k / D`` degrees. With
+``b(k) = (4k) div D``, ``r(k) = (4k) mod D``, ``w1(k) = (16 r(k) + D) div (2D)``
+and ``w0(k) = 8 - w1(k)``, its score is::
+
+    score[k] = w0(k) * G[b(k)] + w1(k) * G[b(k) + 1]
+
+which fits in 18 bits. A low score means little change along the direction.
+The best direction ``best`` is the lowest ``k`` with the smallest score. The
+nearest basic direction is ``n(k) = ((8k + D) div (2D)) mod 4``.
+
+For ``D = 8`` the weights are:
+
+==  ====  ====  ====  ====
+k   b     w0    w1    n
+==  ====  ====  ====  ====
+0   0     8     0     0
+1   0     4     4     1
+2   1     8     0     1
+3   1     4     4     2
+4   2     8     0     2
+5   2     4     4     3
+6   3     8     0     3
+7   3     4     4     0
+==  ====  ====  ====  ====
+
+Stabilization
+-------------
+
+Each pixel gets a stabilized direction code ``code(x, y)`` from its scores, a
+code ``m`` from the previous frame's map (see `Previous map and vectors`_) and
+the code of its left neighbour. ``T_MAP`` and ``T_LEFT`` (16 bits each) and the
+enables ``MAP_EN`` and ``LEFT_EN`` are settings.
+
+First the map step, which does not depend on the left neighbour::
+
+    s0 = m        if MAP_EN and m is present and m < D and score[m] <= score[best] + T_MAP
+    s0 = best     otherwise
+
+Then the left step. For every ``l`` in 0 to ``D - 1``::
+
+    next[l] = l   if LEFT_EN and score[l] <= score[s0] + T_LEFT
+    next[l] = s0  otherwise
+
+The pixel's code is ``s0`` at column 0 and ``next[code(x - 1, y)]`` elsewhere.
+The recursion runs along the whole row, so both pixels of a beat resolve in
+series within one clock: the even pixel from the code held from the previous
+beat, and the odd pixel from the even pixel's result.
+
+Green
+-----
+
+At a green site the green value is ``g = 16 p(x, y)``. At a red or blue site,
+two Hamilton-Adams estimates are formed in units of 1/16 (signed, 18 bits)::
+
+    gh = 8 (w21 + w23 + w22) - 4 (w20 + w24)
+    gv = 8 (w12 + w32 + w22) - 4 (w02 + w42)
+    gd = (gh + gv) >>> 1
+
+With ``B0 = gh``, ``B1 = gd``, ``B2 = gv``, ``B3 = gd`` and ``B4 = gh``, the
+candidate of direction ``k`` is ``(w0(k) B[b(k)] + w1(k) B[b(k) + 1]) >>> 3``,
+and the green value is the candidate of the pixel's own code, clamped to 0 to
+65,520. Green values are 16 bits, 12 integer and 4 fraction bits.
+
+Red and blue
+------------
+
+For every pixel the colour difference of a neighbour is
+``d(x', y') = 16 p(x', y') - g(x', y')`` (signed 18 bits), with green and raw
+values mirrored at the edges. The outputs of pixel ``(x, y)`` are, with
+``round(v) = clamp((v + 8) >>> 4, 0, 4095)``:
+
+- ``G = round(g(x, y))``.
+- At a red site, ``R = p(x, y)``. Blue comes from the diagonal neighbours,
+  chosen by ``n(code(x, y))``: for 1 the pair ``(x - 1, y - 1)`` and
+  ``(x + 1, y + 1)``, for 3 the pair ``(x + 1, y - 1)`` and ``(x - 1, y + 1)``,
+  with ``B = round(g(x, y) + ((d1 + d2) >>> 1))``; for 0 or 2 all four,
+  with ``B = round(g(x, y) + ((d1 + d2 + d3 + d4) >>> 2))``.
+- At a blue site, the same with red and blue exchanged.
+- At a green site in a row with red sites, ``R`` from the left and right
+  neighbours and ``B`` from those above and below, each
+  ``round(g(x, y) + ((d1 + d2) >>> 1))``. In a row with blue sites the two
+  are exchanged.
+
+Each RGB pixel is ``{R, G, B}`` with ``R`` in bits 35:24.
+
+Previous map and vectors
+------------------------
+
+The direction map holds one code for each 4 x 4 block: the code of the block's
+top-left pixel. A map row covers 4 pixel rows and has ``ceil(W / 64)`` words of
+16 codes, the leftmost block in bits 3:0. Codes of blocks right of the frame are
+0. A map frame has ``ceil(H / 4)`` rows, sent in raster order.
+
+Motion vectors come one for each 16 x 16 block, ``ceil(W / 16)`` to a block row
+and ``ceil(H / 16)`` block rows to a frame, in raster order. A vector
+``{v, h}`` (signed 16 bits each) is the displacement from the previous frame to
+the current one. For pixel ``(x, y)`` in block ``(x div 16, y div 16)``::
+
+    v' = clamp(v, -24, 24)
+    px = clamp(x - h, 0, W - 1)
+    py = clamp(y - v', 0, H - 1)
+    m  = map code of block (px div 4, py div 4)
+
+A vector that is not present is taken as zero. A map code that is not present
+makes ``m`` not present.
+
+Availability is decided once for each pixel row. Pixel row ``y`` is stabilized
+while input row ``y + 2`` enters (see `Timing at the ports`_), in the cycle
+``a(y + 2, 0)`` defined there. A map row, or a vector block row, is present for
+pixel row ``y`` if its last word was accepted in a cycle before ``a(y + 2, 0)``
+and it belongs to the frame's associated map or vector frame. A map row that is
+missing is missing for all pixels of that row that need it.
+
+Each raw frame is associated with at most one map frame and one vector frame:
+the most recent one whose first word (the word with ``map_in_sof`` or
+``mv_sof``) was accepted before the frame's ``raw_sof`` beat and after the
+previous frame's ``raw_sof`` beat, and whose width and height, taken when its
+first word was accepted, equal the frame's own. A map or vector frame that
+begins after a raw frame has started is for the next raw frame. A newer first
+word replaces a map or vector frame that is still waiting for its raw frame.
+Words after the end of a map or vector frame, and words before its first
+flagged word, are discarded.
+
+The current map is sent on ``map_out`` as it is computed, in the format above.
+If the output queue is full when a word is complete, that word and the rest of
+the frame's map are dropped and counted, and sending starts again with the next
+frame's first word, which carries ``map_out_sof``. The words that are sent are
+always an exact prefix of the frame's map. ``MAP_OUT_EN`` at 0 sends nothing.
+
+Frame structure
+---------------
+
+The input side counts columns and rows with the frame's ``WIDTH`` and
+``HEIGHT``. After a reset, and after the end of each frame, it waits for a beat
+with ``raw_sof``, which is pixel 0 of row 0. Beats accepted while waiting
+without ``raw_sof`` are discarded and counted. Within a frame, ``raw_sof`` on
+any beat but the first and ``raw_eol`` anywhere but the last beat of a row, or
+missing there, each count one framing error (at most one per row) and are
+otherwise ignored: the frame is always completed as ``WIDTH`` x ``HEIGHT``
+pixels, and every accepted beat of it produces its RGB values. The RGB stream
+always carries whole frames.
+
+The settings take effect at the ``raw_sof`` beat that starts the next frame.
+
+Timing at the ports
+-------------------
+
+For a beat of input row ``r`` at beat column ``c`` let ``a(r, c)`` be the cycle
+in which it is accepted. Each row is followed by two border beats, taken as
+accepted at ``a(r, NB) = a(r, NB - 1) + 1`` and ``a(r, NB + 1) = a(r, NB - 1) + 2``.
+After the last row of a frame come three flush rows ``H``, ``H + 1`` and
+``H + 2``, whose beats are not on the port. Let ``P = a(H - 1, 0) - a(H - 2, 0)``,
+the measured line period. Flush row ``H + f`` starts at
+``a(H + f, 0) = a(H + f - 1, 0) + P`` and its beats follow in consecutive cycles,
+border beats included. A flush beat waits while no output credit is free, which
+moves every later flush beat by the same amount.
+
+Output row ``y`` is produced while input row ``y + 3`` enters. RGB beat
+``(y, c)`` becomes ready to leave in cycle ``a(y + 3, c + 2) + L - 2``, and it
+is offered on ``rgb_valid`` in cycle::
+
+    t(y, c) = max(a(y + 3, c + 2) + L - 2, t_move(previous beat) + 1)
+
+where ``t_move`` is the cycle in which the previous RGB beat moved. ``L`` is
+the latency in cycles beyond three line periods: at raster timing RGB beat
+``(y, c)`` is offered exactly ``3 P + L`` cycles after raw beat ``(y, c)``.
+This holds whenever no raw beat is accepted in the two cycles after the last
+beat of a row, which every raster with horizontal blanking meets. ``L`` is
+fixed by the RTL, at most 24, and given in `Latency`_.
+
+``raw_ready`` is low while no output credit is free, while the input is in the
+two cycles after a row's last beat, and from the last beat of a frame until its
+flush rows have left the pipeline. The output queue holds 32 beats, and one
+credit is spent for each beat that will produce an RGB beat (raw beats of rows
+3 and up, and flush beats), and returned when the RGB beat leaves. ``rgb_ready``
+low therefore never stops the pipeline.
+
+Latency
+-------
+
+L is set when the RTL is complete and never moves afterwards. The testbench
+checks the ``t(y, c)`` rule above on every RGB beat.
+
+Throughput
+----------
+
+At 126 MHz and two pixels a cycle the engine carries 252 Mpixel/s, the sensor's
+full rate. A 1,920-pixel row takes 960 beats of the raster's 1,120 cycles, and
+the 45 blanking rows leave room for the three flush rows.
+
+Memories
+--------
+
+========  ======================================  =====  =========================================  ==========================
+Group     Macro                                   Count  Contents                                   Address
+========  ======================================  =====  =========================================  ==========================
+RAW       ``RM_IHPSG13_1P_512x32_c2_bm_bist``     8      four raw lines, 16 bits a pixel            column / 4
+GREEN     ``RM_IHPSG13_1P_512x32_c2_bm_bist``     4      two green lines, 16 bits a pixel           column / 4
+MAP       ``RM_IHPSG13_1P_512x32_c2_bm_bist``     2      previous map, 8 codes a macro word         slot x 32 + word
+VEC       ``RM_IHPSG13_1P_256x32_c2_bm_bist``     1      motion vectors, two block rows             bank x 128 + block column
+========  ======================================  =====  =========================================  ==========================
+
+A line word holds four pixels and spans one pair of macros: pixels 0 and 1 in
+the low macro and 2 and 3 in the high one, each pixel as its 12-bit value in
+bits 11:0 and its direction code in bits 15:12. Both macros of a RAW or GREEN
+pair always get the same address, enable and clock edge. The MAP pair takes
+separate addresses: the low macro holds codes 0 to 7 of each map word and the
+high one codes 8 to 15, so that the five codes a 16-pixel block needs, which lie
+in two adjacent halves, come in one read. The map buffer is a ring of 16 slots
+of one map row each, continuing across frames, which covers 24 rows of vertical
+motion either way with room for the DMA to run ahead. The vector store holds two
+block rows of up to 128 vectors.
+
+The withdrawn 512x64 macro is not in the technology set-up, the netlist or
+the layout.
+
+Frame limits
+------------
+
+``WIDTH`` is a multiple of 4 from 64 to 2,048, and ``HEIGHT`` from 8 to 2,048.
+A written value is stored rounded down to a multiple of 4 and clamped to that
+range. The smallest width leaves room for the direction-code queue beside the
+RAW column to drain before the next row reads the words it writes.
