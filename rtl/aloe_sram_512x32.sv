@@ -29,4 +29,7 @@ module aloe_sram_512x32 (
     .A_BIST_BM   (32'd0)
   );
 
+  // the macro's write-through on a shared cycle is never used
+  assert property (@(posedge clk) !(read && write));
+
 endmodule
