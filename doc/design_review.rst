@@ -1,0 +1,167 @@
+Aloe-DMS design review
+======================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+Testbench runs are named by their plusargs (see the testbench description).
+Later changes to the architecture were reviewed in the same way, and their
+findings follow in the second and third tables.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The motion-vector and map streams had no frame marker. A pixel reset
+       at input row 540 restarts the word counts while the DMA is 4,300 words
+       into its frame, so every later map word lands 126 rows off.
+     - high
+     - ``mv_sof``, ``map_in_sof`` and ``map_out_sof``. A receiver
+       resynchronizes at the next flagged word, and a ``map_out`` overflow
+       drops the rest of the frame.
+     - runs ``test=reset_mid_frame``, ``test=map_out_stall``,
+       ``test=width_change``
+   * - R2
+     - Toggle-qualified crossings made or lost events on a one-sided reset.
+       With the pixel domain held in reset while four settings are written,
+       its synchronizer reads 0 on release and the shadows keep defaults.
+     - high
+     - Each domain sees the other's reset and then takes the other side's
+       present handshake state as its reference. The register domain sends
+       the settings again after a pixel reset, and the reset values after its
+       own reset.
+     - runs ``test=resets``, ``test=reset_sweep``
+   * - R3
+     - End-of-frame flush rows had no line period, so the last three rows left
+       159, 318 and 477 cycles early.
+     - medium
+     - The input measures the line period and paces the three flush rows by
+       it.
+     - the latency rule, checked on every beat of every run
+   * - R4
+     - The motion-compensated position could fall outside the frame (x = 1900
+       with h = -40 reads map word 30, never written at a width of 1,920).
+     - medium
+     - The previous position is clamped to the frame after the vertical
+       clamp, in the RTL and the model alike.
+     - run ``test=vectors_edges``
+   * - R5
+     - A credit for every raw beat closed ``raw_ready`` 32 beats into the first
+       frame for good, and flush rows overflowed the output queue.
+     - medium
+     - A credit is spent for each beat that will produce an RGB beat and
+       returned when it leaves. Flush beats wait for credit too.
+     - runs ``test=stalls``, ``test=flush_stall``
+   * - R6
+     - With a one-cycle gap in ``raw_valid``, a direction-code word came back
+       on an even beat, when its pair had to read.
+     - medium
+     - A code queue beside the RAW column writes in any cycle in which the
+       pair is not reading. The smallest width leaves room to drain.
+     - run ``test=gaps`` at widths 64 and 128, and the memory assertions
+   * - R7
+     - Vector h = +1 at x = 64 needs codes 15 and 16, in two map words, from a
+       single-port pair.
+     - medium
+     - The two MAP macros take separate addresses, 8 codes each, so two
+       adjacent halves come in one read.
+     - run ``test=vectors_odd``
+   * - R8
+     - The first outline gave 65.8% or 55.5% utilization by the two usual
+       definitions, neither of them 62%.
+     - medium
+     - Starting utilization is the cell area after scan over the core less
+       the macros.
+     - the floorplan check on the placed design in every CI run
+   * - R9
+     - The static IR check could not fail when fed along the whole TopMetal1
+       strap.
+     - low
+     - Feed points where the chip's TopMetal2 straps cross the block's
+       TopMetal1 straps, at the pitch stated in the integration notes.
+     - sign-off ``ir`` with ``power.sources``
+   * - R10
+     - A latency goal of at most 24 let L move from 18 to 19.
+     - low
+     - The goal bounds the largest L over all runs, the testbench asserts the
+       exact L, and L is locked at RTL freeze.
+     - sign-off goals and the testbench's timing rule
+   * - R11
+     - The planned cell count of 210,000 in the limits is twice the estimate.
+     - medium
+     - Not changed, since it is a ceiling. DIRECTIONS is set to come nearest
+       105,000 cells, and the count of each value tried is recorded.
+     - the DIRECTIONS table in the run records
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ``rgb_ready`` captured in a flop at the port, an output register
+       that advances every cycle loses or repeats beats, and one that waits
+       gives one pixel a cycle.
+     - high
+     - ``rgb_ready`` and ``map_out_ready`` control their output registers'
+       load directly, within the port budgets.
+     - run ``test=ready_toggle``
+   * - S2
+     - A second settings write can change the bus while the pixel domain
+       copies it at the start of a frame, giving a mixture of old and new
+       bits.
+     - high
+     - The register side holds the settings word until the pixel side
+       acknowledges it, and the pixel side loads its active copy from its own
+       holding register.
+     - run ``test=settings_race``
+   * - S3
+     - A map or vector frame that arrives in mid-frame cannot be told apart
+       from a late one for the current frame.
+     - medium
+     - The specification associates each map and vector frame with the first
+       raw frame that starts after its first word, and a newer frame replaces
+       one still waiting. A DMA that starts late has its map used one frame
+       later, which the port shows.
+     - run ``test=association``
+   * - S4
+     - A reset of the sending domain alone cleared an event toggle that the
+       receiver then read as a new error, depending on the parity of earlier
+       events.
+     - high
+     - Error events are counters kept in the pixel domain and carried by the
+       status transfer, and each domain ignores the other's handshake while it
+       sees the other's reset.
+     - runs ``test=resets``, ``test=reset_sweep``
+   * - S5
+     - Abandoned raw lines could strand output credits until ``raw_ready``
+       stayed low for good.
+     - medium
+     - The input frames by its counters, so every accepted beat of a frame
+       produces its RGB beat and frames are always whole. Flags that disagree
+       are counted and otherwise ignored.
+     - run ``test=framing``
+   * - S6
+     - "Not arrived when needed" had no cut-off, so late map rows gave
+       outputs that depended on an internal read cycle.
+     - medium
+     - Availability is decided once a pixel row, for whole map rows and
+       vector block rows, by the cycle of the row's first input beat.
+     - run ``test=late_streams``
