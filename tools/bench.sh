@@ -1,0 +1,26 @@
+#!/bin/bash
+# usage: tools/bench.sh LOG_DIR RUN_LIST
+# Runs the testbench once for each line of RUN_LIST (its plusargs) in poppy.
+# Reads BENCH_TOP, BENCH_SOURCES and PIX_PERIOD from the environment.
+set -uo pipefail
+
+log_dir=$1
+run_list=$2
+mkdir -p "$log_dir"
+failed=0
+
+while read -r plusargs; do
+  name=$(echo "$plusargs" | sed -e 's/+//g' -e 's/ /,/g')
+  log="$log_dir/$name.log"
+  poppy sim $BENCH_SOURCES --top "$BENCH_TOP" --seed 1 $plusargs "+period_ns=$PIX_PERIOD" > "$log" 2>&1
+  status=$?
+  if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+    echo "$name: BENCH PASS"
+  else
+    echo "$name: failed (exit $status), see $log"
+    tail -n 10 "$log"
+    failed=1
+  fi
+done < "$run_list"
+
+exit $failed

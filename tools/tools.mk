@@ -1,0 +1,25 @@
+# synthesis: gatesyn, place and route: laypnr, simulation: poppy, equivalence: eqcheck
+SYNTHESIS_TOOL := gatesyn
+PLACE_ROUTE_TOOL := laypnr
+SIMULATOR := poppy
+EQUIVALENCE_TOOL := eqcheck
+export OPENROAD_EXE := $(shell command -v $(PLACE_ROUTE_TOOL))
+
+define run_synthesis
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES='$(RTL_FILES)' SYNTH_PARAMETERS='$(TOP_PARAMETERS)' \
+	SYNTH_LIBS='$(SLOW_LIB_FILES)' SYNTH_LEFS='$(TECH_LEF) $(SC_LEF)' SYNTH_SDC=$(SDC_FUNC) SYNTH_THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR)|FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log | sed 's/^/  /' || true
+	cat $(SYNTH_DIR)/counts.txt
+endef
+
+define run_equivalence
+	TOP=$(DESIGN) RTL_FILES='$(RTL_FILES)' LIBS='$(SLOW_LIB_FILES)' PARAMETERS='$(TOP_PARAMETERS)' \
+	THREADS=$(THREADS) BUDGET=$(EQUIVALENCE_BUDGET) tools/eqcheck.sh $(EQUIVALENCE_DIR)/job $(1) $(2)
+endef
+
+define run_bench
+	BENCH_TOP=$(BENCH_TOP) BENCH_SOURCES='$(RTL_FILES) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES)' \
+	PIX_PERIOD=$(PIX_PERIOD) tools/bench.sh $(BENCH_DIR) $(BENCH_RUNS)
+endef
