@@ -3,8 +3,8 @@
 # two SRAM shapes that the design uses are taken, so the withdrawn 512x64 shape
 # can't reach synthesis, the layout or the GDS merge.
 
-set out [file normalize [lindex $argv 0]]
-if {$out eq ""} { puts stderr "usage: make_platform.tcl OUT_DIR"; exit 2 }
+set out [file join [pwd] [lindex $argv 0]]
+if {![llength $argv]} { puts stderr "usage: make_platform.tcl OUT_DIR"; exit 2 }
 
 set pdk_root [expr {[info exists env(PDK_ROOT)] ? $env(PDK_ROOT) : "/opt/pdk"}]
 set kit $pdk_root/ihp-sg13g2/libs.ref
@@ -80,7 +80,6 @@ foreach name {setRC.tcl rcx_patterns.rules sg13g2.lyt sg13g2.lyp sg13g2.map fill
 
 # make and tcl views of the same lists
 set variables [list \
-  PLATFORM_DIR $out \
   TECH_LEF $tech_lef \
   SC_LEF $cell_lef \
   MACRO_LEFS $macro_lefs \
