@@ -1,0 +1,123 @@
+DESIGN := aloe_dms
+BUILD := build
+THREADS := 8
+PIX_PERIOD := 7.936
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# sizing parameter, left to the rtl default unless given
+DIRECTIONS ?=
+TOP_PARAMETERS := $(if $(DIRECTIONS),DIRECTIONS=$(DIRECTIONS))
+
+SDC_FUNC := flow/constraints/aloe_dms_func.sdc
+SDC_SHIFT := flow/constraints/aloe_dms_shift.sdc
+SIGNOFF_CONFIG := signoff/aloe_dms.toml
+
+design_json = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+RTL_FILES := $(wildcard $(call design_json," ".join(design["files"])))
+BENCH_TOP := $(call design_json,design["bench"]["top"])
+BENCH_FILES := $(call design_json," ".join(design["bench"]["files"]))
+BENCH_CELLS := $(wildcard tb/cells/*.v)
+
+.PHONY: all platform synth eqcheck bench early directions check-macros test signoff-bench clean FORCE
+all: synth
+
+include tools/tools.mk
+
+# A stamp holds the hash of its stage's inputs and is rewritten only when their content
+# changes, so a stage is redone on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) ; echo '$(2)' ; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+# technology set-up
+PLATFORM_DIR := $(BUILD)/platform
+platform: $(PLATFORM_DIR)/platform.mk
+
+$(BUILD)/stamps/platform: FORCE
+	$(call content_stamp,flow/platform/make_platform.tcl,$(PDK_ROOT) $(FLOW_HOME))
+
+$(PLATFORM_DIR)/platform.mk: $(BUILD)/stamps/platform
+	tclsh flow/platform/make_platform.tcl $(PLATFORM_DIR)
+
+include $(PLATFORM_DIR)/platform.mk
+
+# synthesis
+SYNTH_DIR ?= $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(TOP_PARAMETERS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+# cell counts at each accepted DIRECTIONS value
+DIRECTIONS_VALUES := 4 8 12
+directions:
+	@for value in $(DIRECTIONS_VALUES); do \
+	  $(MAKE) --no-print-directory synth DIRECTIONS=$$value SYNTH_DIR=$(BUILD)/directions/$$value || exit 1; \
+	done
+	@printf '%-12s %-12s %-12s\n' DIRECTIONS logic_cells cells
+	@for value in $(DIRECTIONS_VALUES); do \
+	  printf '%-12s %-12s %-12s\n' $$value \
+	    $$(awk '$$1 == "logic_cells" { print $$2 }' $(BUILD)/directions/$$value/counts.txt) \
+	    $$(awk '$$1 == "cells" { print $$2 }' $(BUILD)/directions/$$value/counts.txt); \
+	done
+
+# equivalence of the last netlist with the rtl
+EQUIVALENCE_NETLIST ?= $(NETLIST)
+EQUIVALENCE_HINTS ?= $(SYNTH_DIR)/hints
+EQUIVALENCE_DIR := $(BUILD)/eqcheck
+EQUIVALENCE_BUDGET := 1800
+eqcheck: $(EQUIVALENCE_DIR)/proved
+
+$(EQUIVALENCE_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(EQUIVALENCE_NETLIST) $(RTL_FILES) $(SLOW_LIB_FILES) tools/eqcheck.sh tools/eqcheck_job.yaml tools/inner_port.tcl,$(EQUIVALENCE_NETLIST) $(TOP_PARAMETERS))
+
+$(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_DIR)/inputs.sha256 $(EQUIVALENCE_NETLIST)
+	rm -f $@
+	$(call run_equivalence,$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_HINTS))
+	touch $@
+
+# testbench in the simulator, one run for each entry of design.json
+BENCH_DIR := $(BUILD)/bench
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	$(run_bench)
+
+# layout, floorplan to GDS
+-include flow/layout.mk
+
+# sign-off constraints and taps on the placed design
+PLACED_DEF ?= $(BUILD)/layout/$(DESIGN)_placed.def
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# the withdrawn SRAM shape in any netlist, DEF or GDS that the flow has written
+check-macros:
+	scripts/check_no_withdrawn_macro $(wildcard $(NETLIST) $(LAYOUT_OUTPUTS))
+
+# continuous integration
+LAYOUT_TEST_TARGET ?= place
+TEST_STEPS := signoff-bench synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros
+test:
+	@failed=""; \
+	for step in $(TEST_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "all steps passed"
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/directions $(BUILD)/eqcheck $(BUILD)/bench $(BUILD)/stamps $(PLATFORM_DIR)
+
+FORCE:
