@@ -1,0 +1,45 @@
+include = "signoff/aloe_dms.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/aloe_dms.v"
+def = "build/layout/aloe_dms_final.def"
+gds = "build/layout/aloe_dms.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/aloe_dms_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/aloe_dms_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow after synthesis"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is released through a two-stage synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "static"
+from = ["pix_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets released while the chains shift, and test_mode takes them past the synchronizers"
+
+# register domain crossings, to be filled from rtl/aloe_registers.sv
+
+[power]
+workload = "test=workload"
