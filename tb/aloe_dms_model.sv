@@ -1,0 +1,418 @@
+`timescale 1ns/1ps
+
+package aloe_dms_model_pkg;
+
+  typedef struct {
+    int width;
+    int height;
+    int bayer;
+    bit map_en;
+    bit left_en;
+    bit map_out_en;
+    int t_map;
+    int t_left;
+  } settings_t;
+
+  // register fields
+  localparam bit [7:0] ADDR_ID = 8'h00;
+  localparam bit [7:0] ADDR_CONTROL = 8'h01;
+  localparam bit [7:0] ADDR_GEOMETRY = 8'h02;
+  localparam bit [7:0] ADDR_THRESHOLD = 8'h03;
+  localparam bit [7:0] ADDR_FRAMES = 8'h04;
+  localparam bit [7:0] ADDR_MISSES = 8'h05;
+  localparam bit [7:0] ADDR_DROPS = 8'h06;
+
+  localparam bit [31:0] CONTROL_RESET = 32'h0000_0007;
+  localparam bit [31:0] GEOMETRY_RESET = {4'd0, 12'd1080, 4'd0, 12'd1920};
+  localparam bit [31:0] THRESHOLD_RESET = {16'd32, 16'd64};
+
+  function automatic bit [31:0] control_stored(bit [31:0] value);
+    return value & 32'h0000_0037;
+  endfunction
+
+  function automatic bit [31:0] geometry_stored(bit [31:0] value);
+    int width;
+    int height;
+    width = int'(value[11:0]) & ~3;
+    height = int'(value[27:16]);
+    if (width < 64) width = 64;
+    if (width > 2048) width = 2048;
+    if (height < 8) height = 8;
+    if (height > 2048) height = 2048;
+    return {4'd0, 12'(height), 4'd0, 12'(width)};
+  endfunction
+
+  function automatic settings_t settings_from_registers(bit [31:0] control, bit [31:0] geometry,
+                                                        bit [31:0] threshold);
+    settings_t s;
+    s.map_en = control[0];
+    s.left_en = control[1];
+    s.map_out_en = control[2];
+    s.bayer = int'(control[5:4]);
+    s.width = int'(geometry[11:0]);
+    s.height = int'(geometry[27:16]);
+    s.t_map = int'(threshold[15:0]);
+    s.t_left = int'(threshold[31:16]);
+    return s;
+  endfunction
+
+  function automatic bit settings_equal(settings_t a, settings_t b);
+    return a.width == b.width && a.height == b.height && a.bayer == b.bayer &&
+           a.map_en == b.map_en && a.left_en == b.left_en && a.map_out_en == b.map_out_en &&
+           a.t_map == b.t_map && a.t_left == b.t_left;
+  endfunction
+
+  function automatic string settings_text(settings_t s);
+    return $sformatf("%0dx%0d bayer %0d map_en %0d left_en %0d map_out_en %0d t_map %0d t_left %0d",
+                     s.width, s.height, s.bayer, s.map_en, s.left_en, s.map_out_en, s.t_map, s.t_left);
+  endfunction
+
+  function automatic int map_words_per_row(int width);
+    return (width + 63) / 64;
+  endfunction
+
+  function automatic int map_rows(int height);
+    return (height + 3) / 4;
+  endfunction
+
+  function automatic int vector_columns(int width);
+    return (width + 15) / 16;
+  endfunction
+
+  function automatic int vector_rows(int height);
+    return (height + 15) / 16;
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  function automatic int mirror(int index, int size);
+    if (index < 0) return -index;
+    if (index >= size) return 2 * (size - 1) - index;
+    return index;
+  endfunction
+
+  function automatic int absolute(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // floor division for the non-negative and negative cases alike
+  function automatic int floor_div(int a, int b);
+    int q;
+    q = a / b;
+    if ((a % b != 0) && ((a < 0) != (b < 0))) q = q - 1;
+    return q;
+  endfunction
+
+  function automatic int floor_mod(int a, int b);
+    return a - b * floor_div(a, b);
+  endfunction
+
+  function automatic int round_out(int value);
+    return clamp((value + 8) >>> 4, 0, 4095);
+  endfunction
+
+  class aloe_dms_model;
+
+    // inputs
+    int directions;
+    settings_t set;
+    int raw[];
+    bit map_used;
+    bit [63:0] map_in[];
+    bit map_ok[];
+    bit vectors_used;
+    bit [31:0] vectors[];
+    bit vector_ok[];
+
+    // results
+    bit [71:0] rgb[];
+    bit [63:0] map_out[];
+    int code[];
+    int green[];
+    bit map_miss_row[];
+    bit vector_miss_row[];
+    int map_miss_rows;
+    int vector_miss_rows;
+
+    // direction tables
+    int base[];
+    int weight0[];
+    int weight1[];
+    int nearest[];
+
+    function new(int count);
+      directions = count;
+      make_tables();
+    endfunction
+
+    function void make_tables();
+      int d;
+      d = directions;
+      base = new[d];
+      weight0 = new[d];
+      weight1 = new[d];
+      nearest = new[d];
+      for (int k = 0; k < d; k++) begin
+        int r;
+        base[k] = floor_div(4 * k, d);
+        r = floor_mod(4 * k, d);
+        weight1[k] = floor_div(16 * r + d, 2 * d);
+        weight0[k] = 8 - weight1[k];
+        nearest[k] = floor_mod(floor_div(8 * k + d, 2 * d), 4);
+      end
+    endfunction
+
+    // set the frame up with nothing from the previous frame
+    function void start(settings_t s, int pixels[]);
+      set = s;
+      raw = pixels;
+      map_used = 0;
+      vectors_used = 0;
+      map_in = new[map_words_per_row(s.width) * map_rows(s.height)];
+      map_ok = new[s.height * map_rows(s.height)];
+      vectors = new[vector_columns(s.width) * vector_rows(s.height)];
+      vector_ok = new[s.height * vector_rows(s.height)];
+    endfunction
+
+    function int pixel(int x, int y);
+      return raw[mirror(y, set.height) * set.width + mirror(x, set.width)];
+    endfunction
+
+    function int green_at(int x, int y);
+      return green[mirror(y, set.height) * set.width + mirror(x, set.width)];
+    endfunction
+
+    function int difference(int x, int y);
+      return 16 * pixel(x, y) - green_at(x, y);
+    endfunction
+
+    // 0 red, 1 green, 2 blue
+    function int site(int x, int y);
+      int u;
+      int v;
+      u = (x ^ set.bayer) & 1;
+      v = (y ^ (set.bayer >> 1)) & 1;
+      if (u == 0 && v == 0) return 0;
+      if (u == 1 && v == 1) return 2;
+      return 1;
+    endfunction
+
+    function int window(int x, int y, int j, int i);
+      return pixel(x - 2 + i, y - 2 + j);
+    endfunction
+
+    function void gradients(int x, int y, output int g[5]);
+      int w[5][5];
+      for (int j = 0; j < 5; j++)
+        for (int i = 0; i < 5; i++)
+          w[j][i] = window(x, y, j, i);
+      g[0] = absolute(w[2][0] - w[2][2]) + absolute(w[2][2] - w[2][4]) + absolute(w[1][1] - w[1][3]) +
+             absolute(w[2][1] - w[2][3]) + absolute(w[3][1] - w[3][3]);
+      g[1] = absolute(w[0][0] - w[2][2]) + absolute(w[2][2] - w[4][4]) + absolute(w[1][1] - w[3][3]) +
+             absolute(w[1][0] - w[3][2]) + absolute(w[1][2] - w[3][4]);
+      g[2] = absolute(w[0][2] - w[2][2]) + absolute(w[2][2] - w[4][2]) + absolute(w[1][1] - w[3][1]) +
+             absolute(w[1][2] - w[3][2]) + absolute(w[1][3] - w[3][3]);
+      g[3] = absolute(w[0][4] - w[2][2]) + absolute(w[2][2] - w[4][0]) + absolute(w[1][3] - w[3][1]) +
+             absolute(w[1][4] - w[3][2]) + absolute(w[1][2] - w[3][0]);
+      g[4] = g[0];
+    endfunction
+
+    function void scores(int x, int y, ref int score[]);
+      int g[5];
+      gradients(x, y, g);
+      for (int k = 0; k < directions; k++)
+        score[k] = weight0[k] * g[base[k]] + weight1[k] * g[base[k] + 1];
+    endfunction
+
+    function int lowest(ref int score[]);
+      int best;
+      best = 0;
+      for (int k = 1; k < directions; k++)
+        if (score[k] < score[best]) best = k;
+      return best;
+    endfunction
+
+    function void vector_of(int x, int y, output int v, output int h);
+      int columns;
+      int rows;
+      bit [31:0] word;
+      columns = vector_columns(set.width);
+      rows = vector_rows(set.height);
+      v = 0;
+      h = 0;
+      if (!vectors_used || !vector_ok[y * rows + y / 16]) return;
+      word = vectors[(y / 16) * columns + x / 16];
+      v = int'($signed(word[31:16]));
+      h = int'($signed(word[15:0]));
+    endfunction
+
+    // previous map code for a pixel, or -1 where it is not present
+    function int previous_code(int x, int y, output int row_needed);
+      int v;
+      int h;
+      int px;
+      int py;
+      int block_x;
+      bit [63:0] word;
+      vector_of(x, y, v, h);
+      v = clamp(v, -24, 24);
+      px = clamp(x - h, 0, set.width - 1);
+      py = clamp(y - v, 0, set.height - 1);
+      row_needed = py / 4;
+      if (!map_used || !map_ok[y * map_rows(set.height) + row_needed]) return -1;
+      block_x = px / 4;
+      word = map_in[row_needed * map_words_per_row(set.width) + block_x / 16];
+      return int'((word >> (4 * (block_x % 16))) & 64'hf);
+    endfunction
+
+    function void stabilize_row(int y);
+      int score[];
+      int s0;
+      int best;
+      int m;
+      int row_needed;
+      int left;
+      bit row_missed;
+      score = new[directions];
+      row_missed = 0;
+      left = 0;
+      for (int x = 0; x < set.width; x++) begin
+        scores(x, y, score);
+        best = lowest(score);
+        m = previous_code(x, y, row_needed);
+        if (map_used && !map_ok[y * map_rows(set.height) + row_needed]) row_missed = 1;
+        s0 = best;
+        if (set.map_en && m >= 0 && m < directions && score[m] <= score[best] + set.t_map) s0 = m;
+        if (x == 0) begin
+          code[y * set.width + x] = s0;
+        end else begin
+          if (set.left_en && score[left] <= score[s0] + set.t_left)
+            code[y * set.width + x] = left;
+          else
+            code[y * set.width + x] = s0;
+        end
+        left = code[y * set.width + x];
+      end
+      map_miss_row[y] = set.map_en && map_used && row_missed;
+      vector_miss_row[y] = vectors_used && !vector_ok[y * vector_rows(set.height) + y / 16];
+    endfunction
+
+    function int green_value(int x, int y);
+      int gh;
+      int gv;
+      int gd;
+      int b[5];
+      int k;
+      int candidate;
+      if (site(x, y) == 1) return 16 * pixel(x, y);
+      gh = 8 * (window(x, y, 2, 1) + window(x, y, 2, 3) + window(x, y, 2, 2)) -
+           4 * (window(x, y, 2, 0) + window(x, y, 2, 4));
+      gv = 8 * (window(x, y, 1, 2) + window(x, y, 3, 2) + window(x, y, 2, 2)) -
+           4 * (window(x, y, 0, 2) + window(x, y, 4, 2));
+      gd = (gh + gv) >>> 1;
+      b = '{gh, gd, gv, gd, gh};
+      k = code[y * set.width + x];
+      candidate = (weight0[k] * b[base[k]] + weight1[k] * b[base[k] + 1]) >>> 3;
+      return clamp(candidate, 0, 65520);
+    endfunction
+
+    function int pair_average(int g, int d1, int d2);
+      return round_out(g + ((d1 + d2) >>> 1));
+    endfunction
+
+    // colour from the diagonal neighbours, chosen by the nearest basic direction
+    function int diagonal(int x, int y);
+      int g;
+      g = green_at(x, y);
+      case (nearest[code[y * set.width + x]])
+        1: return pair_average(g, difference(x - 1, y - 1), difference(x + 1, y + 1));
+        3: return pair_average(g, difference(x + 1, y - 1), difference(x - 1, y + 1));
+        default: return round_out(g + ((difference(x - 1, y - 1) + difference(x + 1, y + 1) +
+                                        difference(x + 1, y - 1) + difference(x - 1, y + 1)) >>> 2));
+      endcase
+    endfunction
+
+    function bit [35:0] rgb_pixel(int x, int y);
+      int r;
+      int g;
+      int b;
+      int across;
+      int down;
+      g = round_out(green_at(x, y));
+      case (site(x, y))
+        0: begin
+          r = pixel(x, y);
+          b = diagonal(x, y);
+        end
+        2: begin
+          b = pixel(x, y);
+          r = diagonal(x, y);
+        end
+        default: begin
+          across = pair_average(green_at(x, y), difference(x - 1, y), difference(x + 1, y));
+          down = pair_average(green_at(x, y), difference(x, y - 1), difference(x, y + 1));
+          if (((y ^ (set.bayer >> 1)) & 1) == 0) begin
+            r = across;
+            b = down;
+          end else begin
+            b = across;
+            r = down;
+          end
+        end
+      endcase
+      return {12'(r), 12'(g), 12'(b)};
+    endfunction
+
+    function void compute();
+      int w;
+      int h;
+      int beats;
+      int words;
+      w = set.width;
+      h = set.height;
+      beats = w / 2;
+      code = new[w * h];
+      green = new[w * h];
+      map_miss_row = new[h];
+      vector_miss_row = new[h];
+      map_miss_rows = 0;
+      vector_miss_rows = 0;
+
+      for (int y = 0; y < h; y++) begin
+        stabilize_row(y);
+        map_miss_rows += map_miss_row[y];
+        vector_miss_rows += vector_miss_row[y];
+      end
+
+      for (int y = 0; y < h; y++)
+        for (int x = 0; x < w; x++)
+          green[y * w + x] = green_value(x, y);
+
+      rgb = new[beats * h];
+      for (int y = 0; y < h; y++)
+        for (int c = 0; c < beats; c++)
+          rgb[y * beats + c] = {rgb_pixel(2 * c + 1, y), rgb_pixel(2 * c, y)};
+
+      words = map_words_per_row(w);
+      map_out = new[words * map_rows(h)];
+      for (int row = 0; row < map_rows(h); row++)
+        for (int word = 0; word < words; word++) begin
+          bit [63:0] value;
+          value = '0;
+          for (int i = 0; i < 16; i++) begin
+            int block_x;
+            block_x = 16 * word + i;
+            if (4 * block_x < w)
+              value[4 * i +: 4] = 4'(code[4 * row * w + 4 * block_x]);
+          end
+          map_out[row * words + word] = value;
+        end
+    endfunction
+
+  endclass
+
+endpackage
