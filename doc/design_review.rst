@@ -165,3 +165,119 @@ Second review of the plan
      - Availability is decided once a pixel row, for whole map rows and
        vector block rows, by the cycle of the row's first input beat.
      - run ``test=late_streams``
+
+Review of the specification
+---------------------------
+
+The specification that settled the rules above was reviewed in the same way,
+by a reviewer who had only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With a 40-cycle stall in the last raw row, the first flush row was
+       scheduled one line period after that row's start, before its last beats
+       had arrived.
+     - high
+     - A flush row starts one line period after the previous row's start, or
+       right after that row's border beats, whichever is later.
+     - run ``test=gaps``
+   * - V2
+     - A flush beat that waited for credit moved every later flush beat, yet
+       the flush rows' start rule did not move.
+     - high
+     - Once a flush beat has waited, the rest of that frame's flush keeps its
+       order and values and its timing is free. The timing rule applies again
+       from the next frame.
+     - run ``test=flush_stall``
+   * - V3
+     - After a pixel reset with an odd number of earlier transfers, the pixel
+       side saw the register side's toggle as new and captured a word that a
+       write was changing.
+     - high
+     - After its own reset a domain takes the other side's synchronized state
+       as its reference once its synchronizers have refilled, and takes no
+       transfer before then.
+     - run ``test=reset_sweep`` at both parities
+   * - V4
+     - A register reset falling during the pixel side's capture cycle could mix
+       old bits with reset values.
+     - medium
+     - The word in transfer is held in registers that no reset clears, and a
+       word captured while, or a cycle before, the other reset is seen is
+       discarded.
+     - run ``test=reset_sweep``
+   * - V5
+     - L was not given.
+     - medium
+     - L is stated in the specification's latency section once the RTL is
+       complete.
+     - every run's timing check
+   * - V6
+     - Border beats of flush rows could be read as spending credits, leaking
+       six credits a frame until ``raw_ready`` stayed low.
+     - medium
+     - Beats 0 to NB - 1 of rows 3 and up spend one credit each, and border
+       beats spend none.
+     - run ``test=workload`` over several frames
+   * - V7
+     - The map and vector frame association was open on which width counts,
+       on a first word in the ``raw_sof`` cycle, on the first frame after
+       reset, and on replacement by a frame of another size.
+     - medium
+     - The specification now settles each of these, and defines MISSES for
+       frames without a map or vectors.
+     - run ``test=association``
+   * - V8
+     - A lost raw beat makes the engine take the next frame's first beat as
+       the last beat of the current frame and discard the next frame.
+     - medium
+     - Not changed. Frames are never cut short, so the credits and the RGB
+       consumer always see whole frames, and the engine is back in step within
+       two source frames. The specification says so.
+     - run ``test=framing``
+   * - V9
+     - Which frame a write lands in was bounded only as "about 12 cycles".
+     - medium
+     - Exact bounds: a write acknowledged 16 ``reg_clk`` cycles before
+       ``raw_sof`` lands in that frame, and a frame starting 1 us after a pixel
+       reset runs on the current settings.
+     - run ``test=settings_race``
+   * - V10
+     - The ``map_out`` queue depth and the cycle a word completes were not
+       stated, so the first dropped word could not be predicted.
+     - medium
+     - Left free. The testbench checks that the sent words are a prefix and
+       that the frame is counted once.
+     - run ``test=map_out_stall``
+   * - V11
+     - Counter copies kept stale values during a long pixel reset, and had no
+       renewal bound after a register reset.
+     - low
+     - Copies read 0 while the pixel reset is seen and are renewed within 40
+       cycles of either reset ending.
+     - run ``test=resets``
+   * - V12
+     - The ready signals of the map and vector streams had no liveness rule.
+     - low
+     - Each is high whenever its slot or bank is free or the word is to be
+       discarded.
+     - runs ``test=late_streams``, ``test=association``
+   * - V13
+     - A request held high through a register reset could hang the bus.
+     - low
+     - A request that is high when the register logic leaves reset is taken
+       once.
+     - run ``test=resets``
+   * - V14
+     - HEIGHT rounding and the GREEN word format were stated two ways.
+     - low
+     - Each is stated once.
+     - none needed

@@ -104,8 +104,11 @@ Unlisted bits read 0. ``WIDTH`` is stored rounded down to a multiple of 4 and
 clamped to 64 to 2,048, and ``HEIGHT`` clamped to 8 to 2,048. The counters of
 0x04 to 0x06 are kept in the pixel domain, saturate at 65,535 and are cleared by
 a pixel-domain reset. Their register copies are renewed continuously, each
-within 40 ``reg_clk`` cycles of a change. A map row counts as missing only while
-``MAP_EN`` is 1 and a map is used, and MISSES counts each pixel row once.
+within 40 ``reg_clk`` cycles of a change, and read 0 while the register domain
+sees the pixel domain's reset. MISSES counts pixel rows only while ``MAP_EN``
+is 1: each pixel row in which some block's map row is missing (every row of a
+frame that has no map) in 15:0, and each pixel row whose vector block row is
+missing (every row of a frame that has no vectors) in 31:16.
 
 Settings transfer
 -----------------
@@ -117,8 +120,11 @@ transfer is a toggle handshake: the sending side holds the word until the
 receiving side acknowledges it, so the word never changes while it is taken.
 Writes during a transfer are sent in a further transfer once it ends. Two
 writes that both reach the pixel domain before a frame starts take effect
-together at that frame. Which of two frames a write lands in, when it is made
-within about 12 ``reg_clk`` cycles of the ``raw_sof`` beat, is free.
+together at that frame. A write whose ``reg_ack`` comes at least 16 ``reg_clk``
+cycles before a frame's ``raw_sof`` beat is accepted takes effect at that frame.
+A later one takes effect at that frame or the next, which is free, and never in
+part. After a pixel reset, a frame whose ``raw_sof`` beat is accepted at least
+1 us after ``pix_rst_n`` rises runs on the current settings.
 
 Resets
 ------
@@ -137,7 +143,14 @@ Each domain also sees the other's reset, asserted at once and released through
 its own synchronizer. While it does, it starts no transfer to the other
 domain, ignores the other's handshake signals, and afterwards takes the other
 side's present handshake state as its reference. A reset of one domain alone
-therefore neither makes nor loses a transfer.
+therefore neither makes nor loses a transfer. After its own reset a domain
+likewise takes the other side's synchronized handshake state as its reference
+once its synchronizers have refilled (three of its cycles), and starts or
+takes no transfer before then. The settings word in transfer is held in
+registers that no reset clears, and a word that the pixel domain captures
+while it sees the register domain's reset, or in the cycle before, is
+discarded. A register request that is high when the register logic leaves
+reset is taken once.
 
 =====================  =========================================================================
 Reset                  Outcome
@@ -149,7 +162,8 @@ Reset                  Outcome
                        that starts before they arrive runs on the reset values.
 ``reg_rst_n`` alone    The registers return to their reset values and are sent to the pixel
                        domain, which takes them at the next frame. The counter copies read 0
-                       until renewed. Traffic on the streams goes on unchanged.
+                       until renewed, within 40 ``reg_clk`` cycles of the reset's end.
+                       Traffic on the streams goes on unchanged.
 both                   Both of the above.
 =====================  =========================================================================
 

@@ -183,19 +183,28 @@ missing is missing for all pixels of that row that need it.
 
 Each raw frame is associated with at most one map frame and one vector frame:
 the most recent one whose first word (the word with ``map_in_sof`` or
-``mv_sof``) was accepted before the frame's ``raw_sof`` beat and after the
-previous frame's ``raw_sof`` beat, and whose width and height, taken when its
-first word was accepted, equal the frame's own. A map or vector frame that
-begins after a raw frame has started is for the next raw frame. A newer first
-word replaces a map or vector frame that is still waiting for its raw frame.
+``mv_sof``) was accepted after the previous frame's ``raw_sof`` beat (or since
+the reset, for the first frame) and before the frame's own ``raw_sof`` beat, if
+its width and height equal the frame's own. A first word accepted in the same
+cycle as a ``raw_sof`` beat, or later, belongs with the next raw frame. A newer
+first word replaces a map or vector frame that is still waiting for its raw
+frame, whatever the sizes. The width and height of a map or vector frame are
+the settings pending for the next raw frame when its first word is accepted.
 Words after the end of a map or vector frame, and words before its first
-flagged word, are discarded.
+flagged word, are accepted and discarded.
+
+``map_in_ready`` is high whenever the ring slot of the next word is free or
+the word is to be discarded, and ``mv_ready`` likewise for the vector banks. A
+slot or bank is freed as soon as the pixel rows that can read it have been
+stabilized.
 
 The current map is sent on ``map_out`` as it is computed, in the format above.
 If the output queue is full when a word is complete, that word and the rest of
 the frame's map are dropped and counted, and sending starts again with the next
 frame's first word, which carries ``map_out_sof``. The words that are sent are
-always an exact prefix of the frame's map. ``MAP_OUT_EN`` at 0 sends nothing.
+always an exact prefix of the frame's map. Which word is the first one dropped
+depends on the internal timing and is not specified, and the frame is counted
+once. ``MAP_OUT_EN`` at 0 sends nothing.
 
 Frame structure
 ---------------
@@ -210,7 +219,16 @@ otherwise ignored: the frame is always completed as ``WIDTH`` x ``HEIGHT``
 pixels, and every accepted beat of it produces its RGB values. The RGB stream
 always carries whole frames.
 
+Because a ``raw_sof`` inside a frame is ignored, a lost raw beat makes the
+engine take the next frame's first beat as the last beat of the current frame,
+and the next frame is then discarded while the input waits for ``raw_sof``. A
+frame with a wrong geometry costs frames alike. Frames are never cut short, so
+the RGB consumer and the credit count always see whole frames, and the engine
+is back in step after at most two source frames.
+
 The settings take effect at the ``raw_sof`` beat that starts the next frame.
+When that is depends on the crossing and is bounded in the interface
+specification.
 
 Timing at the ports
 -------------------
@@ -220,10 +238,18 @@ in which it is accepted. Each row is followed by two border beats, taken as
 accepted at ``a(r, NB) = a(r, NB - 1) + 1`` and ``a(r, NB + 1) = a(r, NB - 1) + 2``.
 After the last row of a frame come three flush rows ``H``, ``H + 1`` and
 ``H + 2``, whose beats are not on the port. Let ``P = a(H - 1, 0) - a(H - 2, 0)``,
-the measured line period. Flush row ``H + f`` starts at
-``a(H + f, 0) = a(H + f - 1, 0) + P`` and its beats follow in consecutive cycles,
-border beats included. A flush beat waits while no output credit is free, which
-moves every later flush beat by the same amount.
+the measured line period. Flush row ``H + f`` starts at::
+
+    a(H + f, 0) = max(a(H + f - 1, 0) + P, a(H + f - 1, NB + 1) + 1)
+
+and its beats follow in consecutive cycles, border beats included.
+
+Beats 0 to ``NB - 1`` of input rows 3 and up, flush rows included, each spend
+one output credit, which is returned when their RGB beat leaves. Border beats
+spend none. The output queue holds 32 beats, so 32 credits exist. A flush beat
+waits while no credit is free. Once one has waited, the timing of the rest of
+that frame's flush is not specified, but its order and values are, and the
+rule below applies again from the next frame.
 
 Output row ``y`` is produced while input row ``y + 3`` enters. RGB beat
 ``(y, c)`` becomes ready to leave in cycle ``a(y + 3, c + 2) + L - 2``, and it
@@ -238,12 +264,11 @@ This holds whenever no raw beat is accepted in the two cycles after the last
 beat of a row, which every raster with horizontal blanking meets. ``L`` is
 fixed by the RTL, at most 24, and given in `Latency`_.
 
-``raw_ready`` is low while no output credit is free, while the input is in the
-two cycles after a row's last beat, and from the last beat of a frame until its
-flush rows have left the pipeline. The output queue holds 32 beats, and one
-credit is spent for each beat that will produce an RGB beat (raw beats of rows
-3 and up, and flush beats), and returned when the RGB beat leaves. ``rgb_ready``
-low therefore never stops the pipeline.
+``raw_ready`` is high whenever the input is in a frame or waiting for one, an
+output credit is free, and neither of the following holds: the input is in the
+two cycles after a row's last beat, or a frame's last beat has been taken and
+its flush rows have not yet left the pipeline. ``rgb_ready`` low therefore never
+stops the pipeline.
 
 Latency
 -------
@@ -271,8 +296,9 @@ VEC       ``RM_IHPSG13_1P_256x32_c2_bm_bist``     1      motion vectors, two blo
 ========  ======================================  =====  =========================================  ==========================
 
 A line word holds four pixels and spans one pair of macros: pixels 0 and 1 in
-the low macro and 2 and 3 in the high one, each pixel as its 12-bit value in
-bits 11:0 and its direction code in bits 15:12. Both macros of a RAW or GREEN
+the low macro and 2 and 3 in the high one. In a RAW word each pixel has its
+12-bit value in bits 11:0 and its direction code in bits 15:12. In a GREEN word
+each pixel is its 16-bit green value. Both macros of a RAW or GREEN
 pair always get the same address, enable and clock edge. The MAP pair takes
 separate addresses: the low macro holds codes 0 to 7 of each map word and the
 high one codes 8 to 15, so that the five codes a 16-pixel block needs, which lie
@@ -287,7 +313,6 @@ the layout.
 Frame limits
 ------------
 
-``WIDTH`` is a multiple of 4 from 64 to 2,048, and ``HEIGHT`` from 8 to 2,048.
-A written value is stored rounded down to a multiple of 4 and clamped to that
-range. The smallest width leaves room for the direction-code queue beside the
+``WIDTH`` is a multiple of 4 from 64 to 2,048, and ``HEIGHT`` any value from 8
+to 2,048. Written values are stored as the interface specification gives. The smallest width leaves room for the direction-code queue beside the
 RAW column to drain before the next row reads the words it writes.
