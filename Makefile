@@ -55,6 +55,11 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
 
+# layout, floorplan to GDS
+-include flow/layout.mk
+LAST_NETLIST ?= $(NETLIST)
+PLACED_DEF ?= $(BUILD)/layout/placed.def
+
 # cell counts at each accepted DIRECTIONS value
 DIRECTIONS_VALUES := 4 8 12
 directions:
@@ -69,7 +74,7 @@ directions:
 	done
 
 # equivalence of the last netlist with the rtl
-EQUIVALENCE_NETLIST ?= $(NETLIST)
+EQUIVALENCE_NETLIST ?= $(LAST_NETLIST)
 EQUIVALENCE_HINTS ?= $(SYNTH_DIR)/hints
 EQUIVALENCE_DIR := $(BUILD)/eqcheck
 EQUIVALENCE_BUDGET := 1800
@@ -90,17 +95,13 @@ bench:
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	$(run_bench)
 
-# layout, floorplan to GDS
--include flow/layout.mk
-
 # sign-off constraints and taps on the placed design
-PLACED_DEF ?= $(BUILD)/layout/$(DESIGN)_placed.def
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # the withdrawn SRAM shape in any netlist, DEF or GDS that the flow has written
 check-macros:
-	scripts/check_no_withdrawn_macro $(wildcard $(NETLIST) $(LAYOUT_OUTPUTS))
+	scripts/check_no_withdrawn_macro $(sort $(wildcard $(NETLIST) $(LAST_NETLIST) $(PLACED_DEF) $(LAYOUT_OUTPUTS)))
 
 # continuous integration
 LAYOUT_TEST_TARGET ?= place
