@@ -1,0 +1,74 @@
+LAYOUT_DIR ?= $(BUILD)/layout
+PLACED_DEF := $(LAYOUT_DIR)/placed.def
+LAST_NETLIST := $(LAYOUT_DIR)/placed.v
+LAYOUT_OUTPUTS := $(LAYOUT_DIR)/floorplan.def $(PLACED_DEF) $(LAST_NETLIST)
+OPENROAD_EXE ?= openroad
+PICTURE := doc/images/placement.png
+
+LAYOUT_ENV := LAYOUT_NETLIST=$(NETLIST) LAYOUT_SDC='$(SDC_FUNC)' LAYOUT_DIR=$(LAYOUT_DIR) \
+  LAYOUT_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+PLATFORM_VIEWS := $(PLATFORM_DIR)/platform.tcl $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+PLATFORM_TIMING := $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SETRC_FILE)
+
+# one stage: script, log, and the log's tail when it fails
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit flow/$(1).tcl \
+	  > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: floorplan pdn place picture check-floorplan check-floorplan-cases
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+pdn: $(LAYOUT_DIR)/pdn.odb
+place: $(LAYOUT_DIR)/place.odb
+
+# outline, macros, keep-outs, pins and the scan swap
+$(LAYOUT_DIR)/floorplan.inputs: FORCE
+	$(call content_stamp,$(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order \
+	  flow/scan.tcl $(PLATFORM_VIEWS) $(PLATFORM_TIMING),$(NETLIST))
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
+	$(call run_stage,floorplan)
+	@grep '^starting utilization' $(LAYOUT_DIR)/floorplan.log
+
+# power grid
+$(LAYOUT_DIR)/pdn.inputs: $(LAYOUT_DIR)/floorplan.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/floorplan.odb flow/settings.tcl flow/pdn.tcl $(PLATFORM_VIEWS),)
+
+$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.inputs
+	$(call run_stage,pdn)
+
+# placement with the scan chains stitched, its timing and one global route
+$(LAYOUT_DIR)/place.inputs: $(LAYOUT_DIR)/pdn.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/pdn.odb flow/settings.tcl flow/place.tcl flow/scan.tcl \
+	  $(SDC_FUNC) $(PLATFORM_VIEWS) $(PLATFORM_TIMING),)
+
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.inputs
+	$(call run_stage,place)
+	@cat $(LAYOUT_DIR)/place_summary.txt
+
+$(PLACED_DEF) $(LAST_NETLIST): $(LAYOUT_DIR)/place.odb
+
+picture: $(PLACED_DEF)
+	@mkdir -p $(dir $(PICTURE))
+	$(LAYOUT_ENV) PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
+	  flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -30 $(LAYOUT_DIR)/picture.log; exit 1; }
+	@ls -l $(PICTURE)
+
+# the placed design against the floorplan and scan targets
+CHECK_FLOORPLAN = $(LAYOUT_ENV) $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit \
+  scripts/check_floorplan.tcl
+
+check-floorplan:
+	$(CHECK_FLOORPLAN)
+
+# each bad case must make the check fail
+check-floorplan-cases:
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  if CHECK_CASE=$$case $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_case.log 2>&1; then \
+	    echo "$$case: not caught"; exit 1; \
+	  else \
+	    echo "$$case: caught, $$(grep -c '^FAIL' $(LAYOUT_DIR)/check_case.log) failures"; \
+	  fi; \
+	done

@@ -1,0 +1,112 @@
+# design and inputs
+set top aloe_dms
+set netlist $::env(LAYOUT_NETLIST)
+set sdc_files $::env(LAYOUT_SDC)
+set layout_dir $::env(LAYOUT_DIR)
+set thread_count $::env(LAYOUT_THREADS)
+
+# platform
+source $::env(PLATFORM_DIR)/platform.tcl
+set tech_lef $platform(tech_lef)
+set cell_lef $platform(sc_lef)
+set macro_lefs $platform(macro_lefs)
+set macro_masters $platform(macros)
+set withdrawn_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set corners {slow fast}
+set corner_libs(slow) $platform(slow_lib_files)
+set corner_libs(fast) $platform(fast_lib_files)
+set rc_script $platform(setrc_file)
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# outline
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set core_margin 20.0
+set core_left [expr {round(ceil($core_margin / $site_width) * $site_width * 1000) / 1000.0}]
+set core_bottom [expr {round(ceil($core_margin / $row_height) * $row_height * 1000) / 1000.0}]
+set core_width 2261.28
+set core_height 2048.76
+set die_width [expr {$core_width + 2 * $core_left}]
+set die_height [expr {$core_height + 2 * $core_bottom}]
+set utilization_target 62.0
+set utilization_tolerance 2.0
+set aspect_limit 1.6
+
+# tracks (pitch x, pitch y)
+set track_pitch(Metal1) {0.48 0.42}
+set track_pitch(Metal2) {0.48 0.42}
+set track_pitch(Metal3) {0.48 0.42}
+set track_pitch(Metal4) {0.48 0.42}
+set track_pitch(Metal5) {0.48 0.42}
+set track_pitch(TopMetal1) {2.28 2.28}
+
+# routing layers
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set bottom_layer Metal1
+set top_layer TopMetal1
+set forbidden_layers {TopMetal2}
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# macros: group, master, unit instance
+set macro_groups {
+  raw   RM_IHPSG13_1P_512x32_c2_bm_bist u_line_buffer
+  green RM_IHPSG13_1P_512x32_c2_bm_bist u_green_buffer
+  map   RM_IHPSG13_1P_512x32_c2_bm_bist u_map_buffer
+  vec   RM_IHPSG13_1P_256x32_c2_bm_bist u_vector_store
+}
+set raw_pairs 4
+set green_pairs 2
+set map_pairs 1
+set channel_height 80.0
+set back_gap 2.0
+set macro_halo_x 10.0
+set macro_halo_y 4.0
+set mouth_depth 30.0
+
+# pins
+set north_pin_layer Metal4
+set north_pin_pitch 4.0
+set west_pin_layer Metal3
+set west_pin_pitch 1.68
+set north_clock_pin pix_clk
+set west_pins {
+  reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata
+  test_mode scan_en scan_in scan_out
+}
+
+# power grid
+set rail_width 0.44
+# core straps run midway between rails at 1.3 um: narrower ones leave no room
+# for the top via's enclosure, and wider ones crowd the rail vias, which makes
+# the grid drop rails
+set metal5_width 1.3
+set metal5_pitch [expr {20 * $row_height}]
+set metal5_offset [expr {5.5 * $row_height - $metal5_width / 2}]
+set macro_metal5_width 2.0
+set macro_metal5_pitch 22.68
+set macro_metal5_offset 3.0
+set topmetal1_width 4.0
+set topmetal1_pitch 75.6
+set topmetal1_offset 18.9
+
+# scan
+set scan_map {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {pix_clk {0 1 2 3 4 5 6 7} reg_clk {8}}
+set scan_column_width 40.0
+set scan_out_buffer sg13g2_buf_2
+
+# placement
+set place_density 0.70
+set place_seed 1
