@@ -39,7 +39,16 @@ from = ["pix_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "the tester holds both resets released while the chains shift, and test_mode takes them past the synchronizers"
 
-# register domain crossings, to be filled from rtl/aloe_registers.sv
+# settings and status transfers between the register and pixel domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.settings_request", "u_registers.status_request", "u_registers.settings_ack", "u_registers.status_ready"]
+reason = "handshake toggles, each into a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.settings_hold", "u_registers.status_hold"]
+reason = "held words, loaded on the receiving side through a clock gate that the synchronized toggle opens"
 
 [power]
 workload = "test=workload"

@@ -80,3 +80,15 @@ set reset_pins [get_ports {pix_rst_n reg_rst_n}]
 set_max_delay $pix_period -ignore_clock_latency -from $reset_pins
 # a release can fall in any cycle and the second synchronizer stage absorbs it, so removal is not checked at the pins
 set_false_path -hold -from $reset_pins
+
+# crossings between the clocks
+set into_pix [get_cells {u_registers.u_settings_request_sync.stage1* u_registers.u_status_request_sync.stage1* u_registers.pix_settings*}]
+set into_reg [get_cells {u_registers.u_settings_ack_sync.stage1* u_registers.u_status_ready_sync.stage1* u_registers.status_copy*}]
+# toggles into two-stage synchronizers, and held words that stay still until a synchronized toggle loads them, need only a bound on their skew
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks reg_clk] -to $into_pix
+# the receiving clock has no phase relation to the sender, so a hold check means nothing here
+set_false_path -hold -from [get_clocks reg_clk] -to $into_pix
+# the same two kinds of crossing in the other direction
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to $into_reg
+# no phase relation, so no hold check
+set_false_path -hold -from [get_clocks pix_clk] -to $into_reg

@@ -45,3 +45,16 @@ set_input_delay {*}$reg -min 0.0 $reg_in
 set_input_delay {*}$reg -max $port_delay $reg_in
 set_output_delay {*}$reg -min 0.0 $reg_out
 set_output_delay {*}$reg -max $port_delay $reg_out
+
+# crossings between the clocks, bounded by the functional pixel period
+set crossing_bound 7.936
+set into_pix [get_cells {u_registers.u_settings_request_sync.stage1* u_registers.u_status_request_sync.stage1* u_registers.pix_settings*}]
+set into_reg [get_cells {u_registers.u_settings_ack_sync.stage1* u_registers.u_status_ready_sync.stage1* u_registers.status_copy*}]
+# toggles into two-stage synchronizers, and held words that stay still until a synchronized toggle loads them, need only a bound on their skew
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to $into_pix
+# the receiving clock has no phase relation to the sender, so a hold check means nothing here
+set_false_path -hold -from [get_clocks reg_clk] -to $into_pix
+# the same two kinds of crossing in the other direction
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pix_clk] -to $into_reg
+# no phase relation, so no hold check
+set_false_path -hold -from [get_clocks pix_clk] -to $into_reg
