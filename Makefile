@@ -56,7 +56,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
 
 # layout, floorplan to GDS
--include flow/layout.mk
+include flow/layout.mk
 LAST_NETLIST ?= $(NETLIST)
 PLACED_DEF ?= $(BUILD)/layout/placed.def
 
