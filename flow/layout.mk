@@ -66,9 +66,10 @@ check-floorplan:
 # each bad case must make the check fail
 check-floorplan-cases:
 	@for case in tests/cases/floorplan_*.tcl; do \
-	  if CHECK_CASE=$$case $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_case.log 2>&1; then \
-	    echo "$$case: not caught"; exit 1; \
+	  CHECK_CASE=$$case $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_case.log 2>&1; \
+	  if grep -q '^FAILED' $(LAYOUT_DIR)/check_case.log; then \
+	    grep '^FAIL ' $(LAYOUT_DIR)/check_case.log | sed "s|^|$$case: |"; \
 	  else \
-	    echo "$$case: caught, $$(grep -c '^FAIL' $(LAYOUT_DIR)/check_case.log) failures"; \
+	    echo "$$case: not caught"; tail -5 $(LAYOUT_DIR)/check_case.log; exit 1; \
 	  fi; \
 	done

@@ -19,7 +19,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid, whose top metal straps are the block's supply pins
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \

@@ -77,6 +77,7 @@ set west_pins {
 }
 
 # power grid
+set supply_pin_layer TopMetal1
 set rail_width 0.44
 # core straps run midway between rails at 1.3 um: narrower ones leave no room
 # for the top via's enclosure, and wider ones crowd the rail vias, which makes

@@ -468,7 +468,7 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
-      if {[$bterm getSigType] in {POWER GROUND} ? $layer ne $top_layer : $layer in $forbidden_layers} {
+      if {[$bterm getSigType] in {POWER GROUND} ? $layer ne $supply_pin_layer : $layer in $forbidden_layers} {
         lappend layer_problems "pin [$bterm getName] on $layer"
       }
     }
