@@ -29,4 +29,29 @@ package aloe_dms_pkg;
   // cycles from a stabilizer input beat to its codes
   localparam int STABILIZER_LATENCY = 4;
 
+  // cycles beyond three line periods from a raw beat to its rgb beat
+  localparam int LATENCY_EXTRA = 19;
+
+  // cycles from beat (y + 2, c + 1) in the port register to stab_in of beat (y, c)
+  localparam int K_STABILIZER_INPUT = 7;
+
+  localparam int GRADIENT_STAGES = 5;
+  localparam int OUTPUT_CREDITS  = 32;
+
+  // beat flags, set by the input stage and carried down the pipeline
+  localparam int BEAT_RAW        = 0;
+  localparam int BEAT_CENTRE     = 1;
+  localparam int BEAT_OUTPUT     = 2;
+  localparam int BEAT_LEFT       = 3;
+  localparam int BEAT_RIGHT      = 4;
+  localparam int BEAT_OUT_LEFT   = 5;
+  localparam int BEAT_OUT_RIGHT  = 6;
+  localparam int BEAT_AHEAD      = 7;
+  localparam int BEAT_TOP2       = 8;
+  localparam int BEAT_TOP3       = 9;
+  localparam int BEAT_FLUSH0     = 10;
+  localparam int BEAT_FLUSH1     = 11;
+  localparam int BEAT_FLUSH2     = 12;
+  localparam int BEAT_FLAGS      = 13;
+
 endpackage
