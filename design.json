@@ -10,6 +10,7 @@
     "rtl/aloe_registers.sv",
     "rtl/aloe_input.sv",
     "rtl/aloe_line_buffer.sv",
+    "rtl/aloe_code_queue.sv",
     "rtl/aloe_window.sv",
     "rtl/aloe_gradient.sv",
     "rtl/aloe_stabilizer.sv",
