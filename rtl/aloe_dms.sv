@@ -55,6 +55,294 @@ module aloe_dms #(
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  import aloe_dms_pkg::*;
+
+  localparam int D = DIRECTIONS;
+
+  // resets
+  logic pix_reset_n;
+  logic reg_reset_n;
+
+  aloe_reset_sync u_pix_reset (
+    .clk       (pix_clk),
+    .rst_pin_n (pix_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (pix_reset_n)
+  );
+
+  aloe_reset_sync u_reg_reset (
+    .clk       (reg_clk),
+    .rst_pin_n (reg_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (reg_reset_n)
+  );
+
+  // settings, frame events and counters
+  settings_t   settings_active;
+  settings_t   settings_pending;
+  logic        frame_start;
+  logic        row_start;
+  logic [11:0] row_index;
+  logic        count_frame_done;
+  logic        count_framing_error;
+  logic        count_raw_discard;
+  logic        count_map_miss;
+  logic        count_vector_miss;
+  logic        count_map_drop;
+
+  // stabilizer interface
+  logic                      stab_in_valid;
+  logic                      stab_in_first;
+  logic [9:0]                stab_in_column;
+  logic [11:0]               stab_in_row;
+  logic [1:0][D-1:0][17:0]   stab_in_score;
+  logic [1:0][3:0]           stab_in_best;
+  logic                      stab_out_valid;
+  logic [1:0][3:0]           stab_out_code;
+
+  aloe_registers #(
+    .DIRECTIONS (D)
+  ) u_registers (
+    .reg_clk             (reg_clk),
+    .reg_rst_n           (reg_reset_n),
+    .pix_clk             (pix_clk),
+    .pix_rst_n           (pix_reset_n),
+    .reg_rst_pin_n       (reg_rst_n),
+    .pix_rst_pin_n       (pix_rst_n),
+    .test_mode           (test_mode),
+    .scan_en             (scan_en),
+    .reg_req             (reg_req),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_rdata           (reg_rdata),
+    .pix_settings        (settings_pending),
+    .count_frame_done    (count_frame_done),
+    .count_framing_error (count_framing_error),
+    .count_raw_discard   (count_raw_discard),
+    .count_map_miss      (count_map_miss),
+    .count_vector_miss   (count_vector_miss),
+    .count_map_drop      (count_map_drop)
+  );
+
+  // input
+  logic                  beat_valid;
+  logic [23:0]           beat_data;
+  logic [10:0]           beat_column;
+  logic [11:0]           beat_row;
+  logic [BEAT_FLAGS-1:0] beat_flags;
+  logic                  credit_return;
+  logic                  frame_drained;
+
+  aloe_input u_input (
+    .clk                 (pix_clk),
+    .rst_n               (pix_reset_n),
+    .scan_en             (scan_en),
+    .raw_valid           (raw_valid),
+    .raw_ready           (raw_ready),
+    .raw_data            (raw_data),
+    .raw_sof             (raw_sof),
+    .raw_eol             (raw_eol),
+    .settings_pending    (settings_pending),
+    .settings_active     (settings_active),
+    .credit_return       (credit_return),
+    .frame_drained       (frame_drained),
+    .beat_valid          (beat_valid),
+    .beat_data           (beat_data),
+    .beat_column         (beat_column),
+    .beat_row            (beat_row),
+    .beat_flags          (beat_flags),
+    .frame_start         (frame_start),
+    .row_start           (row_start),
+    .row_index           (row_index),
+    .count_framing_error (count_framing_error),
+    .count_raw_discard   (count_raw_discard)
+  );
+
+  // line buffer and window
+  logic                  stage_valid;
+  logic [23:0]           stage_data;
+  logic [10:0]           stage_column;
+  logic [11:0]           stage_row;
+  logic [BEAT_FLAGS-1:0] stage_flags;
+  logic [3:0][31:0]      line_column;
+  logic                  code_beat_valid;
+  logic [10:0]           code_beat_column;
+  logic [11:0]           code_beat_row;
+  logic [BEAT_FLAGS-1:0] code_beat_flags;
+
+  aloe_line_buffer u_line_buffer (
+    .clk          (pix_clk),
+    .rst_n        (pix_reset_n),
+    .scan_en      (scan_en),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .beat_column  (beat_column),
+    .beat_row     (beat_row),
+    .beat_flags   (beat_flags),
+    .stage_valid  (stage_valid),
+    .stage_data   (stage_data),
+    .stage_column (stage_column),
+    .stage_row    (stage_row),
+    .stage_flags  (stage_flags),
+    .line_column  (line_column),
+    .code_valid   (stab_out_valid),
+    .code_column  (code_beat_column),
+    .code_row     (code_beat_row),
+    .code         (stab_out_code)
+  );
+
+  logic                  window_valid;
+  logic [4:0][5:0][11:0] window;
+  logic [5:0][3:0]       window_codes;
+  logic [10:0]           window_column;
+  logic [11:0]           window_row;
+  logic [BEAT_FLAGS-1:0] window_flags;
+
+  aloe_window u_window (
+    .clk           (pix_clk),
+    .rst_n         (pix_reset_n),
+    .scan_en       (scan_en),
+    .stage_valid   (stage_valid),
+    .stage_data    (stage_data),
+    .stage_column  (stage_column),
+    .stage_row     (stage_row),
+    .stage_flags   (stage_flags),
+    .line_column   (line_column),
+    .window_valid  (window_valid),
+    .window        (window),
+    .window_codes  (window_codes),
+    .window_column (window_column),
+    .window_row    (window_row),
+    .window_flags  (window_flags)
+  );
+
+  // gradients
+  aloe_gradient #(
+    .DIRECTIONS (D)
+  ) u_gradient (
+    .clk            (pix_clk),
+    .rst_n          (pix_reset_n),
+    .scan_en        (scan_en),
+    .window_valid   (window_valid),
+    .window         (window),
+    .window_column  (window_column),
+    .window_row     (window_row),
+    .window_flags   (window_flags),
+    .stab_in_valid  (stab_in_valid),
+    .stab_in_first  (stab_in_first),
+    .stab_in_column (stab_in_column),
+    .stab_in_row    (stab_in_row),
+    .stab_in_score  (stab_in_score),
+    .stab_in_best   (stab_in_best)
+  );
+
+  // stabilizer group: u_stabilizer, u_map_buffer, u_vector_store and u_map_writer go here
+
+  // green
+  logic                  green_valid;
+  logic [1:0][15:0]      green_next;
+  logic [1:0][15:0]      green;
+  logic [10:0]           green_column;
+  logic [11:0]           green_row;
+  logic [BEAT_FLAGS-1:0] green_flags;
+  logic [1:0][15:0]      green_older;
+  logic [1:0][15:0]      green_newer;
+
+  aloe_green #(
+    .DIRECTIONS (D)
+  ) u_green (
+    .clk              (pix_clk),
+    .rst_n            (pix_reset_n),
+    .scan_en          (scan_en),
+    .settings_active  (settings_active),
+    .window_valid     (window_valid),
+    .window           (window),
+    .window_column    (window_column),
+    .window_row       (window_row),
+    .window_flags     (window_flags),
+    .stab_out_valid   (stab_out_valid),
+    .stab_out_code    (stab_out_code),
+    .code_beat_valid  (code_beat_valid),
+    .code_beat_column (code_beat_column),
+    .code_beat_row    (code_beat_row),
+    .code_beat_flags  (code_beat_flags),
+    .green_next       (green_next),
+    .green_valid      (green_valid),
+    .green            (green),
+    .green_column     (green_column),
+    .green_row        (green_row),
+    .green_flags      (green_flags)
+  );
+
+  aloe_green_buffer u_green_buffer (
+    .clk              (pix_clk),
+    .rst_n            (pix_reset_n),
+    .scan_en          (scan_en),
+    .code_beat_valid  (code_beat_valid),
+    .code_beat_column (code_beat_column),
+    .code_beat_row    (code_beat_row),
+    .code_beat_flags  (code_beat_flags),
+    .green_next       (green_next),
+    .green_valid      (green_valid),
+    .green            (green),
+    .green_column     (green_column),
+    .green_row        (green_row),
+    .older            (green_older),
+    .newer            (green_newer)
+  );
+
+  // red and blue
+  logic        rgb_beat_valid;
+  logic [71:0] rgb_beat_data;
+  logic        rgb_beat_sof;
+  logic        rgb_beat_eol;
+  logic        rgb_beat_last;
+
+  aloe_color_difference #(
+    .DIRECTIONS (D)
+  ) u_color_difference (
+    .clk             (pix_clk),
+    .rst_n           (pix_reset_n),
+    .scan_en         (scan_en),
+    .settings_active (settings_active),
+    .window_valid    (window_valid),
+    .window          (window),
+    .window_codes    (window_codes),
+    .green_valid     (green_valid),
+    .green           (green),
+    .green_row       (green_row),
+    .green_flags     (green_flags),
+    .older           (green_older),
+    .newer           (green_newer),
+    .rgb_beat_valid  (rgb_beat_valid),
+    .rgb_beat_data   (rgb_beat_data),
+    .rgb_beat_sof    (rgb_beat_sof),
+    .rgb_beat_eol    (rgb_beat_eol),
+    .rgb_beat_last   (rgb_beat_last)
+  );
+
+  // output
+  aloe_output u_output (
+    .clk              (pix_clk),
+    .rst_n            (pix_reset_n),
+    .scan_en          (scan_en),
+    .rgb_beat_valid   (rgb_beat_valid),
+    .rgb_beat_data    (rgb_beat_data),
+    .rgb_beat_sof     (rgb_beat_sof),
+    .rgb_beat_eol     (rgb_beat_eol),
+    .rgb_beat_last    (rgb_beat_last),
+    .rgb_valid        (rgb_valid),
+    .rgb_ready        (rgb_ready),
+    .rgb_data         (rgb_data),
+    .rgb_sof          (rgb_sof),
+    .rgb_eol          (rgb_eol),
+    .credit_return    (credit_return),
+    .frame_drained    (frame_drained),
+    .count_frame_done (count_frame_done)
+  );
+
   // chains are stitched in the layout
   assign scan_out = '0;
 
