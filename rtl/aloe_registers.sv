@@ -137,24 +137,23 @@ module aloe_registers #(
 
   // geometry register
   logic        geometry_clk;
-  logic [11:0] width;
+  logic [11:2] width;
   logic [11:0] height;
   logic [11:0] width_rounded;
-  logic [11:0] width_written;
-  logic [11:0] height_written;
-
+  logic [11:2] width_written;
   logic [11:0] height_field;
+  logic [11:0] height_written;
 
   assign width_rounded = {port_write_data[11:2], 2'b00};
   assign height_field  = port_write_data[27:16];
 
   always_comb begin
     if (width_rounded < WIDTH_MIN) begin
-      width_written = WIDTH_MIN;
+      width_written = WIDTH_MIN[11:2];
     end else if (width_rounded > WIDTH_MAX) begin
-      width_written = WIDTH_MAX;
+      width_written = WIDTH_MAX[11:2];
     end else begin
-      width_written = width_rounded;
+      width_written = width_rounded[11:2];
     end
     if (height_field < HEIGHT_MIN) begin
       height_written = HEIGHT_MIN;
@@ -174,7 +173,7 @@ module aloe_registers #(
 
   always_ff @(posedge geometry_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      width  <= SETTINGS_RESET.width;
+      width  <= SETTINGS_RESET.width[11:2];
       height <= SETTINGS_RESET.height;
     end else begin
       width  <= width_written;
@@ -210,7 +209,7 @@ module aloe_registers #(
     t_left:     t_left,
     t_map:      t_map,
     height:     height,
-    width:      width,
+    width:      {width, 2'b00},
     bayer:      bayer,
     map_out_en: map_out_en,
     left_en:    left_en,
@@ -247,7 +246,7 @@ module aloe_registers #(
     case (port_address)
       ADDRESS_ID:        read_data = ID_VALUE;
       ADDRESS_CONTROL:   read_data = {26'd0, bayer, 1'b0, map_out_en, left_en, map_en};
-      ADDRESS_GEOMETRY:  read_data = {4'd0, height, 4'd0, width};
+      ADDRESS_GEOMETRY:  read_data = {4'd0, height, 4'd0, width, 2'b00};
       ADDRESS_THRESHOLD: read_data = {t_left, t_map};
       ADDRESS_FRAMES:    read_data = status_copy[31:0];
       ADDRESS_MISSES:    read_data = status_copy[63:32];
