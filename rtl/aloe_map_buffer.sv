@@ -121,6 +121,16 @@ module aloe_map_buffer
   logic [1:0]         snap_used;
   logic               snap_clk;
 
+  logic               place_valid;
+  logic               place_clk;
+  logic signed [12:0] place_y;
+  logic signed [17:0] place_x;
+  logic [10:0]        place_row;
+  logic               place_first;
+  logic               place_last;
+  logic [8:0]         tag1_map_row;
+  logic               tag1_parity;
+  logic               tag1_first;
   logic signed [15:0] vertical;
   logic signed [15:0] horizontal;
   logic signed [6:0]  vertical_clamped;
@@ -154,7 +164,6 @@ module aloe_map_buffer
   logic signed [12:0] tag1_offset;
   logic signed [12:0] tag2_offset;
   logic signed [12:0] tag3_offset;
-  logic               tag1_present;
   logic               tag2_present;
   logic               tag3_present;
   logic [31:0]        low_capture;
@@ -173,6 +182,7 @@ module aloe_map_buffer
 
   logic [10:0]        last_column;
   logic [11:0]        width_limit;
+  logic [11:0]        height_limit;
   logic [1:0][3:0]    beat_code;
   logic               beat_clk;
 
@@ -280,10 +290,10 @@ module aloe_map_buffer
           assoc_decided <= 1'b1;
           assoc_used    <= assoc_valid && assoc_width == settings_active.width && assoc_height == settings_active.height;
         end
-        if (lookup_valid && lookup_last && lookup_row >= 11'd23) begin
-          needed_row <= 9'((lookup_row - 11'd23) >> 2);
+        if (place_valid && place_last && place_row >= 11'd23) begin
+          needed_row <= 9'((place_row - 11'd23) >> 2);
         end
-        if (lookup_valid && lookup_last && {1'b0, lookup_row} + 12'd1 == settings_active.height) begin
+        if (place_valid && place_last && {1'b0, place_row} + 12'd1 == settings_active.height) begin
           assoc_done <= 1'b1;
         end
       end
@@ -314,7 +324,7 @@ module aloe_map_buffer
   assign queue_head       = queue[0];
   assign head_distance    = queue_head.sequence_number - retire_sequence;
   assign slot_free        = head_distance < 5'd16;
-  assign queue_read       = queue_count != 2'd0 && !lookup_valid && slot_free;
+  assign queue_read       = queue_count != 2'd0 && !place_valid && slot_free;
   assign queue_count_next = queue_count + {1'b0, queue_write} - {1'b0, queue_read};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -410,35 +420,51 @@ module aloe_map_buffer
     snap_used[event_parity] <= assoc_used;
   end
 
-  // block lookup: previous position and map read
+  // frame limits, held a cycle to keep the subtractions off the lookup paths
+  always_ff @(posedge clk) begin
+    width_limit  <= settings_active.width - 12'd1;
+    height_limit <= settings_active.height - 12'd1;
+    last_column  <= settings_active.width[11:1] - 11'd1;
+  end
+
+  // block lookup, first stage: displaced position
   assign vertical         = lookup_vector[31:16];
   assign horizontal       = lookup_vector[15:0];
   assign vertical_clamped = (vertical > 16'sd24) ? 7'sd24 : ((vertical < -16'sd24) ? -7'sd24 : 7'(vertical));
   assign source_y         = $signed({2'b00, lookup_row}) - 13'(vertical_clamped);
-  assign previous_y       = (source_y < 13'sd0) ? 11'd0 : ((source_y > $signed({1'b0, settings_active.height - 12'd1})) ? 11'(settings_active.height - 12'd1) : 11'(source_y));
-  assign map_row          = 9'(previous_y >> 2);
-  assign row_present      = snap_used[lookup_row[0]] && {1'b0, map_row} < snap_rows[lookup_row[0]];
-  assign slot             = assoc_base + map_row[3:0];
-
   assign source_x         = $signed({7'd0, lookup_block, 4'd0}) - 18'(horizontal);
-  assign first_x          = (source_x < 18'sd0) ? 11'd0 : ((source_x > $signed({6'd0, settings_active.width - 12'd1})) ? 11'(settings_active.width - 12'd1) : 11'(source_x));
-  assign high_word        = 5'(first_x >> 6);
-  assign low_word         = 5'((first_x + 11'd32) >> 6);
-  assign offset           = (source_x < -18'sd16) ? -13'sd16 : ((source_x > 18'sd2048) ? 13'sd2048 : 13'(source_x));
-
-  assign miss = settings_active.map_en && !row_present;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_missed     <= 1'b0;
-      count_map_miss <= 1'b0;
+      place_valid <= 1'b0;
     end else begin
-      count_map_miss <= lookup_valid && miss && (lookup_block == 7'd0 || !row_missed);
-      if (lookup_valid) begin
-        row_missed <= miss || (row_missed && lookup_block != 7'd0);
-      end
+      place_valid <= lookup_valid;
     end
   end
+
+  aloe_clock_gate u_place_gate (
+    .clk       (clk),
+    .enable    (lookup_valid),
+    .scan_en   (scan_en),
+    .gated_clk (place_clk)
+  );
+
+  always_ff @(posedge place_clk) begin
+    place_y     <= source_y;
+    place_x     <= source_x;
+    place_row   <= lookup_row;
+    place_first <= lookup_block == 7'd0;
+    place_last  <= lookup_last;
+  end
+
+  // second stage: clamp to the frame and address both halves
+  assign previous_y = (place_y < 13'sd0) ? 11'd0 : ((place_y > $signed({1'b0, height_limit})) ? 11'(height_limit) : 11'(place_y));
+  assign map_row    = 9'(previous_y >> 2);
+  assign slot       = assoc_base + map_row[3:0];
+  assign first_x    = (place_x < 18'sd0) ? 11'd0 : ((place_x > $signed({6'd0, width_limit})) ? 11'(width_limit) : 11'(place_x));
+  assign high_word  = 5'(first_x >> 6);
+  assign low_word   = 5'((first_x + 11'd32) >> 6);
+  assign offset     = (place_x < -18'sd16) ? -13'sd16 : ((place_x > 18'sd2048) ? 13'sd2048 : 13'(place_x));
 
   // memories, reads first
   always_ff @(posedge clk or negedge rst_n) begin
@@ -446,21 +472,21 @@ module aloe_map_buffer
       memory_read  <= 1'b0;
       memory_write <= 1'b0;
     end else begin
-      memory_read  <= lookup_valid;
+      memory_read  <= place_valid;
       memory_write <= queue_read;
     end
   end
 
   aloe_clock_gate u_address_gate (
     .clk       (clk),
-    .enable    (lookup_valid || queue_read),
+    .enable    (place_valid || queue_read),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );
 
   always_ff @(posedge address_clk) begin
-    low_address  <= lookup_valid ? {slot, low_word} : {queue_head.sequence_number[3:0], queue_head.column};
-    high_address <= lookup_valid ? {slot, high_word} : {queue_head.sequence_number[3:0], queue_head.column};
+    low_address  <= place_valid ? {slot, low_word} : {queue_head.sequence_number[3:0], queue_head.column};
+    high_address <= place_valid ? {slot, high_word} : {queue_head.sequence_number[3:0], queue_head.column};
   end
 
   aloe_clock_gate u_write_data_gate (
@@ -495,14 +521,14 @@ module aloe_map_buffer
     .read_data  (high_read_data)
   );
 
-  // read tags and capture
+  // read cycle: availability of the map row
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
       tag3_valid <= 1'b0;
     end else begin
-      tag1_valid <= lookup_valid;
+      tag1_valid <= place_valid;
       tag2_valid <= tag1_valid;
       tag3_valid <= tag2_valid;
     end
@@ -510,14 +536,31 @@ module aloe_map_buffer
 
   aloe_clock_gate u_tag1_gate (
     .clk       (clk),
-    .enable    (lookup_valid),
+    .enable    (place_valid),
     .scan_en   (scan_en),
     .gated_clk (tag1_clk)
   );
 
   always_ff @(posedge tag1_clk) begin
     tag1_offset  <= offset;
-    tag1_present <= row_present;
+    tag1_map_row <= map_row;
+    tag1_parity  <= place_row[0];
+    tag1_first   <= place_first;
+  end
+
+  assign row_present = snap_used[tag1_parity] && {1'b0, tag1_map_row} < snap_rows[tag1_parity];
+  assign miss        = settings_active.map_en && !row_present;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_missed     <= 1'b0;
+      count_map_miss <= 1'b0;
+    end else begin
+      count_map_miss <= tag1_valid && miss && (tag1_first || !row_missed);
+      if (tag1_valid) begin
+        row_missed <= miss || (row_missed && !tag1_first);
+      end
+    end
   end
 
   aloe_clock_gate u_tag2_gate (
@@ -529,9 +572,10 @@ module aloe_map_buffer
 
   always_ff @(posedge tag2_clk) begin
     tag2_offset  <= tag1_offset;
-    tag2_present <= tag1_present;
+    tag2_present <= row_present;
   end
 
+  // data cycle: capture straight from the macros
   aloe_clock_gate u_capture_gate (
     .clk       (clk),
     .enable    (tag2_valid),
@@ -547,7 +591,6 @@ module aloe_map_buffer
   end
 
   // blocks waiting for their beats
-  assign last_column = settings_active.width[11:1] - 11'd1;
   assign window_push = tag3_valid;
   assign window_pop  = stab_in_valid && (stab_in_column[2:0] == 3'd7 || {1'b0, stab_in_column} == last_column);
   assign window_head = window[0];
@@ -600,8 +643,6 @@ module aloe_map_buffer
   end
 
   // code of each pixel of the beat
-  assign width_limit = settings_active.width - 12'd1;
-
   for (genvar e = 0; e < 2; e++) begin : g_pixel
     logic signed [13:0] position;
     logic [3:0]         index;
