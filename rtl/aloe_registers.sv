@@ -423,8 +423,8 @@ module aloe_registers #(
 
   assign settings_arrived = pix_ready && reg_reset_seen_n && settings_request_pix != settings_request_last;
 
-  // The word is loaded a cycle after its toggle arrives, and dropped if the
-  // register reset is seen in that cycle, because it may have met the reset.
+  // the word is loaded a cycle after its toggle arrives, and dropped if the
+  // register reset is seen in that cycle, because it may have met the reset
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       settings_taking <= 1'b0;
