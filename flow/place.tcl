@@ -36,6 +36,7 @@ buffer_ports
 repair_design
 detailed_placement
 improve_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 

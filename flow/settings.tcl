@@ -88,9 +88,9 @@ set metal5_offset [expr {5.5 * $row_height - $metal5_width / 2}]
 set macro_metal5_width 2.0
 set macro_metal5_pitch 22.68
 set macro_metal5_offset 3.0
-set topmetal1_width 4.0
-set topmetal1_pitch 75.6
-set topmetal1_offset 18.9
+set topmetal1_width 2.2
+set topmetal1_pitch 37.8
+set topmetal1_offset 9.45
 
 # scan
 set scan_map {
