@@ -29,7 +29,8 @@ module aloe_sram_512x32 (
     .A_BIST_BM   (32'd0)
   );
 
-  // the macro's write-through on a shared cycle is never used
-  assert property (@(posedge clk) !(read && write));
+  // the macro's write-through on a shared cycle is never used, and unknowns
+  // before reset are left to the four-state checks
+  assert property (@(posedge clk) !(read === 1'b1 && write === 1'b1));
 
 endmodule
