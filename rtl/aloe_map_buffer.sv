@@ -80,19 +80,19 @@ module aloe_map_buffer
   logic               frame_end;
   logic               frame_clk;
 
-  logic               assoc_valid;
-  logic [4:0]         assoc_id;
-  logic [3:0]         assoc_base;
-  logic [11:0]        assoc_width;
-  logic [11:0]        assoc_height;
-  logic               assoc_tracking;
-  logic [9:0]         assoc_rows;
-  logic               assoc_decided;
-  logic               assoc_used;
-  logic               assoc_done;
+  logic               active_valid;
+  logic [4:0]         active_id;
+  logic [3:0]         active_base;
+  logic [11:0]        active_width;
+  logic [11:0]        active_height;
+  logic               active_tracking;
+  logic [9:0]         active_rows;
+  logic               active_decided;
+  logic               active_used;
+  logic               active_done;
   logic [8:0]         needed_row;
   logic [9:0]         rows_available;
-  logic               assoc_clk;
+  logic               active_clk;
 
   entry_t             queue [QUEUE_DEPTH];
   logic [1:0]         queue_count;
@@ -117,9 +117,9 @@ module aloe_map_buffer
 
   logic               row_event;
   logic               event_parity;
-  logic [1:0][9:0]    snap_rows;
-  logic [1:0]         snap_used;
-  logic               snap_clk;
+  logic [1:0][9:0]    snapshot_rows;
+  logic [1:0]         snapshot_used;
+  logic               snapshot_clk;
 
   logic               place_valid;
   logic               place_clk;
@@ -209,7 +209,7 @@ module aloe_map_buffer
     port_sof  <= map_in_sof;
   end
 
-  // sizes pending in the cycle the word was accepted
+  // a word sits in the port register a cycle after it is accepted, so the pending sizes are delayed to match
   always_ff @(posedge clk) begin
     pending_width  <= settings_pending.width;
     pending_height <= settings_pending.height;
@@ -244,6 +244,7 @@ module aloe_map_buffer
       if (word_sof) begin
         frame_id <= frame_id + 5'd1;
       end
+      // a first word in the frame start cycle waits for the next raw frame
       if (word_sof) begin
         waiting <= 1'b1;
       end else if (frame_start) begin
@@ -268,56 +269,57 @@ module aloe_map_buffer
   // association with the raw frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      assoc_valid    <= 1'b0;
-      assoc_tracking <= 1'b0;
-      assoc_decided  <= 1'b0;
-      assoc_used     <= 1'b0;
-      assoc_done     <= 1'b0;
+      active_valid    <= 1'b0;
+      active_tracking <= 1'b0;
+      active_decided  <= 1'b0;
+      active_used     <= 1'b0;
+      active_done     <= 1'b0;
       needed_row     <= '0;
     end else begin
       if (frame_start) begin
-        assoc_valid    <= waiting;
-        assoc_tracking <= waiting && !word_sof;
-        assoc_decided  <= 1'b0;
-        assoc_used     <= 1'b0;
-        assoc_done     <= 1'b0;
+        active_valid    <= waiting;
+        active_tracking <= waiting && !word_sof;
+        active_decided  <= 1'b0;
+        active_used     <= 1'b0;
+        active_done     <= 1'b0;
         needed_row     <= '0;
       end else begin
         if (word_sof) begin
-          assoc_tracking <= 1'b0;
+          active_tracking <= 1'b0;
         end
+        // sizes are compared at row 1, when the new frame's settings are surely active
         if (row_start && row_index == 12'd1) begin
-          assoc_decided <= 1'b1;
-          assoc_used    <= assoc_valid && assoc_width == settings_active.width && assoc_height == settings_active.height;
+          active_decided <= 1'b1;
+          active_used    <= active_valid && active_width == settings_active.width && active_height == settings_active.height;
         end
         if (place_valid && place_last && place_row >= 11'd23) begin
           needed_row <= 9'((place_row - 11'd23) >> 2);
         end
         if (place_valid && place_last && {1'b0, place_row} + 12'd1 == settings_active.height) begin
-          assoc_done <= 1'b1;
+          active_done <= 1'b1;
         end
       end
     end
   end
 
-  aloe_clock_gate u_assoc_gate (
+  aloe_clock_gate u_active_gate (
     .clk       (clk),
-    .enable    (frame_start || (word_sof && assoc_tracking)),
+    .enable    (frame_start || (word_sof && active_tracking)),
     .scan_en   (scan_en),
-    .gated_clk (assoc_clk)
+    .gated_clk (active_clk)
   );
 
-  always_ff @(posedge assoc_clk) begin
+  always_ff @(posedge active_clk) begin
     if (frame_start) begin
-      assoc_id     <= frame_id;
-      assoc_base   <= frame_base;
-      assoc_width  <= frame_width;
-      assoc_height <= frame_height;
+      active_id     <= frame_id;
+      active_base   <= frame_base;
+      active_width  <= frame_width;
+      active_height <= frame_height;
     end
-    assoc_rows <= row_count;
+    active_rows <= row_count;
   end
 
-  assign rows_available = assoc_tracking ? row_count : assoc_rows;
+  assign rows_available = active_tracking ? row_count : active_rows;
 
   // queue between the port and the memories
   assign queue_write      = word_keep;
@@ -376,14 +378,14 @@ module aloe_map_buffer
     assign queue[i] = stored;
   end
 
-  // slot retirement
+  // slot retirement, only for rows whose words have all left the queue
   assign written_sequence = queue_count != 2'd0 ? queue_head.sequence_number : write_sequence;
   assign retire_first     = first_row[retire_sequence[3:0]];
   assign candidate_id     = retire_first ? retire_id + 5'd1 : retire_id;
   assign candidate_row    = retire_first ? 9'd0 : retire_row + 9'd1;
   assign candidate_alive  = (waiting && candidate_id == frame_id) ||
-                            (assoc_valid && candidate_id == assoc_id && !assoc_done &&
-                             (!assoc_decided || (assoc_used && candidate_row >= needed_row)));
+                            (active_valid && candidate_id == active_id && !active_done &&
+                             (!active_decided || (active_used && candidate_row >= needed_row)));
   assign retire           = retire_sequence != written_sequence && !candidate_alive;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -408,16 +410,16 @@ module aloe_map_buffer
   assign row_event = row_start && row_index >= 12'd2 && row_index <= settings_active.height + 12'd1;
   assign event_parity = row_index[0];
 
-  aloe_clock_gate u_snap_gate (
+  aloe_clock_gate u_snapshot_gate (
     .clk       (clk),
     .enable    (row_event),
     .scan_en   (scan_en),
-    .gated_clk (snap_clk)
+    .gated_clk (snapshot_clk)
   );
 
-  always_ff @(posedge snap_clk) begin
-    snap_rows[event_parity] <= rows_available;
-    snap_used[event_parity] <= assoc_used;
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_rows[event_parity] <= rows_available;
+    snapshot_used[event_parity] <= active_used;
   end
 
   // frame limits, held a cycle to keep the subtractions off the lookup paths
@@ -460,7 +462,7 @@ module aloe_map_buffer
   // second stage: clamp to the frame and address both halves
   assign previous_y = (place_y < 13'sd0) ? 11'd0 : ((place_y > $signed({1'b0, height_limit})) ? 11'(height_limit) : 11'(place_y));
   assign map_row    = 9'(previous_y >> 2);
-  assign slot       = assoc_base + map_row[3:0];
+  assign slot       = active_base + map_row[3:0];
   assign first_x    = (place_x < 18'sd0) ? 11'd0 : ((place_x > $signed({6'd0, width_limit})) ? 11'(width_limit) : 11'(place_x));
   assign high_word  = 5'(first_x >> 6);
   assign low_word   = 5'((first_x + 11'd32) >> 6);
@@ -548,7 +550,7 @@ module aloe_map_buffer
     tag1_first   <= place_first;
   end
 
-  assign row_present = snap_used[tag1_parity] && {1'b0, tag1_map_row} < snap_rows[tag1_parity];
+  assign row_present = snapshot_used[tag1_parity] && {1'b0, tag1_map_row} < snapshot_rows[tag1_parity];
   assign miss        = settings_active.map_en && !row_present;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -67,19 +67,19 @@ module aloe_vector_store
   logic        frame_end;
   logic        frame_clk;
 
-  logic        assoc_valid;
-  logic [4:0]  assoc_id;
-  logic        assoc_base;
-  logic [11:0] assoc_width;
-  logic [11:0] assoc_height;
-  logic        assoc_tracking;
-  logic [7:0]  assoc_rows;
-  logic        assoc_decided;
-  logic        assoc_used;
-  logic        assoc_done;
+  logic        active_valid;
+  logic [4:0]  active_id;
+  logic        active_base;
+  logic [11:0] active_width;
+  logic [11:0] active_height;
+  logic        active_tracking;
+  logic [7:0]  active_rows;
+  logic        active_decided;
+  logic        active_used;
+  logic        active_done;
   logic [7:0]  needed_row;
   logic [7:0]  rows_available;
-  logic        assoc_clk;
+  logic        active_clk;
 
   entry_t      queue [QUEUE_DEPTH];
   logic [1:0]  queue_count;
@@ -113,14 +113,14 @@ module aloe_vector_store
   logic [6:0]  walk_block;
   logic        walk_present;
   logic        walk_bank;
-  logic        pend_valid;
-  logic [10:0] pend_row;
-  logic        pend_present;
-  logic        pend_bank;
+  logic        queued_valid;
+  logic [10:0] queued_row;
+  logic        queued_present;
+  logic        queued_bank;
   logic [1:0]  credits;
   logic        issued_last;
   logic        walk_clk;
-  logic        pend_clk;
+  logic        queued_clk;
 
   logic        source_valid;
   logic [10:0] source_row;
@@ -177,7 +177,7 @@ module aloe_vector_store
     port_sof  <= mv_sof;
   end
 
-  // sizes pending in the cycle the word was accepted
+  // a word sits in the port register a cycle after it is accepted, so the pending sizes are delayed to match
   always_ff @(posedge clk) begin
     pending_width  <= settings_pending.width;
     pending_height <= settings_pending.height;
@@ -212,6 +212,7 @@ module aloe_vector_store
       if (word_sof) begin
         frame_id <= frame_id + 5'd1;
       end
+      // a first word in the frame start cycle waits for the next raw frame
       if (word_sof) begin
         waiting <= 1'b1;
       end else if (frame_start) begin
@@ -236,56 +237,57 @@ module aloe_vector_store
   // association with the raw frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      assoc_valid    <= 1'b0;
-      assoc_tracking <= 1'b0;
-      assoc_decided  <= 1'b0;
-      assoc_used     <= 1'b0;
-      assoc_done     <= 1'b0;
+      active_valid    <= 1'b0;
+      active_tracking <= 1'b0;
+      active_decided  <= 1'b0;
+      active_used     <= 1'b0;
+      active_done     <= 1'b0;
       needed_row     <= '0;
     end else begin
       if (frame_start) begin
-        assoc_valid    <= waiting;
-        assoc_tracking <= waiting && !word_sof;
-        assoc_decided  <= 1'b0;
-        assoc_used     <= 1'b0;
-        assoc_done     <= 1'b0;
+        active_valid    <= waiting;
+        active_tracking <= waiting && !word_sof;
+        active_decided  <= 1'b0;
+        active_used     <= 1'b0;
+        active_done     <= 1'b0;
         needed_row     <= '0;
       end else begin
         if (word_sof) begin
-          assoc_tracking <= 1'b0;
+          active_tracking <= 1'b0;
         end
+        // sizes are compared at row 1, when the new frame's settings are surely active
         if (row_start && row_index == 12'd1) begin
-          assoc_decided <= 1'b1;
-          assoc_used    <= assoc_valid && assoc_width == settings_active.width && assoc_height == settings_active.height;
+          active_decided <= 1'b1;
+          active_used    <= active_valid && active_width == settings_active.width && active_height == settings_active.height;
         end
         if (issue && source_last) begin
           needed_row <= {1'b0, source_row[10:4]} + {7'd0, &source_row[3:0]};
         end
         if (issue && source_last && {1'b0, source_row} + 12'd1 == settings_active.height) begin
-          assoc_done <= 1'b1;
+          active_done <= 1'b1;
         end
       end
     end
   end
 
-  aloe_clock_gate u_assoc_gate (
+  aloe_clock_gate u_active_gate (
     .clk       (clk),
-    .enable    (frame_start || (word_sof && assoc_tracking)),
+    .enable    (frame_start || (word_sof && active_tracking)),
     .scan_en   (scan_en),
-    .gated_clk (assoc_clk)
+    .gated_clk (active_clk)
   );
 
-  always_ff @(posedge assoc_clk) begin
+  always_ff @(posedge active_clk) begin
     if (frame_start) begin
-      assoc_id     <= frame_id;
-      assoc_base   <= frame_base;
-      assoc_width  <= frame_width;
-      assoc_height <= frame_height;
+      active_id     <= frame_id;
+      active_base   <= frame_base;
+      active_width  <= frame_width;
+      active_height <= frame_height;
     end
-    assoc_rows <= row_count;
+    active_rows <= row_count;
   end
 
-  assign rows_available = assoc_tracking ? row_count : assoc_rows;
+  assign rows_available = active_tracking ? row_count : active_rows;
 
   // queue between the port and the memory
   assign queue_write = word_keep;
@@ -344,14 +346,14 @@ module aloe_vector_store
     assign queue[i] = stored;
   end
 
-  // bank retirement
+  // bank retirement, only for rows whose words have all left the queue
   assign written_sequence = queue_count != 2'd0 ? queue_head.sequence_number : write_sequence;
   assign retire_first     = first_row[retire_sequence[0]];
   assign candidate_id     = retire_first ? retire_id + 5'd1 : retire_id;
   assign candidate_row    = retire_first ? 7'd0 : retire_row + 7'd1;
   assign candidate_alive  = (waiting && candidate_id == frame_id) ||
-                            (assoc_valid && candidate_id == assoc_id && !assoc_done &&
-                             (!assoc_decided || (assoc_used && {1'b0, candidate_row} >= needed_row)));
+                            (active_valid && candidate_id == active_id && !active_done &&
+                             (!active_decided || (active_used && {1'b0, candidate_row} >= needed_row)));
   assign retire           = retire_sequence != written_sequence && !candidate_alive;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -375,8 +377,8 @@ module aloe_vector_store
   // pixel row start
   assign row_event     = row_start && row_index >= 12'd2 && row_index <= settings_active.height + 12'd1;
   assign event_row     = 11'(row_index - 12'd2);
-  assign event_present = assoc_used && {1'b0, event_row[10:4]} < rows_available;
-  assign event_bank    = assoc_base ^ event_row[4];
+  assign event_present = active_used && {1'b0, event_row[10:4]} < rows_available;
+  assign event_bank    = active_base ^ event_row[4];
   assign last_block    = 7'((settings_active.width - 12'd1) >> 4);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -387,24 +389,28 @@ module aloe_vector_store
     end
   end
 
-  // block walk, one read per block and never in two cycles running
-  assign source_valid   = walk_active || pend_valid || row_event;
-  assign source_row     = walk_active ? walk_row : (pend_valid ? pend_row : event_row);
+  // block walk
+  // an idle walk issues in its row start cycle, because the first block's map window
+  // must be ready for a beat eight cycles later
+  // reads stay a cycle apart here and in the map buffer, so a queued word reaches its
+  // memory before any read that counts its row as present
+  assign source_valid   = walk_active || queued_valid || row_event;
+  assign source_row     = walk_active ? walk_row : (queued_valid ? queued_row : event_row);
   assign source_block   = walk_active ? walk_block : 7'd0;
-  assign source_present = walk_active ? walk_present : (pend_valid ? pend_present : event_present);
-  assign source_bank    = walk_active ? walk_bank : (pend_valid ? pend_bank : event_bank);
+  assign source_present = walk_active ? walk_present : (queued_valid ? queued_present : event_present);
+  assign source_bank    = walk_active ? walk_bank : (queued_valid ? queued_bank : event_bank);
   assign source_last    = source_block == last_block;
   assign issue          = source_valid && credits != 2'd0 && !issued_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
-      pend_valid  <= 1'b0;
+      queued_valid  <= 1'b0;
       credits     <= 2'd3;
       issued_last <= 1'b0;
     end else begin
       walk_active <= source_valid && !(issue && source_last);
-      pend_valid  <= (pend_valid && walk_active) || (row_event && (walk_active || pend_valid));
+      queued_valid  <= (queued_valid && walk_active) || (row_event && (walk_active || queued_valid));
       credits     <= credits - {1'b0, issue} + {1'b0, lookup_done};
       issued_last <= issue;
     end
@@ -424,17 +430,17 @@ module aloe_vector_store
     walk_bank    <= source_bank;
   end
 
-  aloe_clock_gate u_pend_gate (
+  aloe_clock_gate u_queued_gate (
     .clk       (clk),
     .enable    (row_event),
     .scan_en   (scan_en),
-    .gated_clk (pend_clk)
+    .gated_clk (queued_clk)
   );
 
-  always_ff @(posedge pend_clk) begin
-    pend_row     <= event_row;
-    pend_present <= event_present;
-    pend_bank    <= event_bank;
+  always_ff @(posedge queued_clk) begin
+    queued_row     <= event_row;
+    queued_present <= event_present;
+    queued_bank    <= event_bank;
   end
 
   // memory, reads first
@@ -470,7 +476,7 @@ module aloe_vector_store
     memory_write_data <= queue_head.data;
   end
 
-  aloe_sram_256x32 u_vec (
+  aloe_sram_256x32 u_vectors (
     .clk        (clk),
     .read       (memory_read),
     .write      (memory_write),
@@ -540,7 +546,7 @@ module aloe_vector_store
 
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_write && !queue_read && queue_count == 2'(QUEUE_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(row_event && walk_active && pend_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(row_event && walk_active && queued_valid));
   /* verilator lint_on SYNCASYNCNET */
 
   function automatic logic [7:0] blocks(logic [11:0] size);
