@@ -102,6 +102,8 @@ module aloe_map_buffer
   logic               queue_clk [QUEUE_DEPTH];
   entry_t             queue_head;
   logic [4:0]         head_distance;
+  logic [4:0]         next_head_sequence;
+  logic               sure_read;
   logic               slot_free;
 
   logic [15:0]        first_row;
@@ -329,13 +331,17 @@ module aloe_map_buffer
   assign queue_read       = queue_count != 2'd0 && !place_valid && slot_free;
   assign queue_count_next = queue_count + {1'b0, queue_write} - {1'b0, queue_read};
 
+  // the next cycle's read is known now, so a head sure to leave then makes room for one more word
+  assign next_head_sequence = (queue_count > (queue_read ? 2'd1 : 2'd0)) ? queue[queue_read ? 1 : 0].sequence_number : word_sequence;
+  assign sure_read          = queue_count_next != 2'd0 && !lookup_valid && 5'(next_head_sequence - retire_sequence) < 5'd16;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count  <= '0;
       map_in_ready <= 1'b0;
     end else begin
       queue_count  <= queue_count_next;
-      map_in_ready <= {1'b0, queue_count_next} + {2'd0, map_in_ready} <= 3'(QUEUE_DEPTH - 1);
+      map_in_ready <= {1'b0, queue_count_next} + {2'd0, map_in_ready} - {2'd0, sure_read} <= 3'(QUEUE_DEPTH - 1);
     end
   end
 
