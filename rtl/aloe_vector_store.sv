@@ -113,14 +113,9 @@ module aloe_vector_store
   logic [6:0]  walk_block;
   logic        walk_present;
   logic        walk_bank;
-  logic        queued_valid;
-  logic [10:0] queued_row;
-  logic        queued_present;
-  logic        queued_bank;
   logic [1:0]  credits;
   logic        issued_last;
   logic        walk_clk;
-  logic        queued_clk;
 
   logic        source_valid;
   logic [10:0] source_row;
@@ -394,23 +389,21 @@ module aloe_vector_store
   // must be ready for a beat eight cycles later
   // reads stay a cycle apart here and in the map buffer, so a queued word reaches its
   // memory before any read that counts its row as present
-  assign source_valid   = walk_active || queued_valid || row_event;
-  assign source_row     = walk_active ? walk_row : (queued_valid ? queued_row : event_row);
+  assign source_valid   = walk_active || row_event;
+  assign source_row     = walk_active ? walk_row : event_row;
   assign source_block   = walk_active ? walk_block : 7'd0;
-  assign source_present = walk_active ? walk_present : (queued_valid ? queued_present : event_present);
-  assign source_bank    = walk_active ? walk_bank : (queued_valid ? queued_bank : event_bank);
+  assign source_present = walk_active ? walk_present : event_present;
+  assign source_bank    = walk_active ? walk_bank : event_bank;
   assign source_last    = source_block == last_block;
   assign issue          = source_valid && credits != 2'd0 && !issued_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
-      queued_valid  <= 1'b0;
       credits     <= 2'd3;
       issued_last <= 1'b0;
     end else begin
       walk_active <= source_valid && !(issue && source_last);
-      queued_valid  <= (queued_valid && walk_active) || (row_event && (walk_active || queued_valid));
       credits     <= credits - {1'b0, issue} + {1'b0, lookup_done};
       issued_last <= issue;
     end
@@ -428,19 +421,6 @@ module aloe_vector_store
     walk_block   <= issue ? source_block + 7'd1 : source_block;
     walk_present <= source_present;
     walk_bank    <= source_bank;
-  end
-
-  aloe_clock_gate u_queued_gate (
-    .clk       (clk),
-    .enable    (row_event),
-    .scan_en   (scan_en),
-    .gated_clk (queued_clk)
-  );
-
-  always_ff @(posedge queued_clk) begin
-    queued_row     <= event_row;
-    queued_present <= event_present;
-    queued_bank    <= event_bank;
   end
 
   // memory, reads first
@@ -546,7 +526,8 @@ module aloe_vector_store
 
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_write && !queue_read && queue_count == 2'(QUEUE_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(row_event && walk_active && queued_valid));
+  // a row's last block is issued some 18 beats before its last beat, long before the next row starts
+  assert property (@(posedge clk) disable iff (!rst_n) !(row_event && walk_active));
   /* verilator lint_on SYNCASYNCNET */
 
   function automatic logic [7:0] blocks(logic [11:0] size);
