@@ -276,7 +276,7 @@ module aloe_map_buffer
       active_decided  <= 1'b0;
       active_used     <= 1'b0;
       active_done     <= 1'b0;
-      needed_row     <= '0;
+      needed_row      <= '0;
     end else begin
       if (frame_start) begin
         active_valid    <= waiting;
@@ -284,7 +284,7 @@ module aloe_map_buffer
         active_decided  <= 1'b0;
         active_used     <= 1'b0;
         active_done     <= 1'b0;
-        needed_row     <= '0;
+        needed_row      <= '0;
       end else begin
         if (word_sof) begin
           active_tracking <= 1'b0;
@@ -385,6 +385,7 @@ module aloe_map_buffer
   end
 
   // slot retirement, only for rows whose words have all left the queue
+  // a frame's first row is marked in its slot, so the retire side can tell which frame each row is in
   assign written_sequence = queue_count != 2'd0 ? queue_head.sequence_number : write_sequence;
   assign retire_first     = first_row[retire_sequence[3:0]];
   assign candidate_id     = retire_first ? retire_id + 5'd1 : retire_id;

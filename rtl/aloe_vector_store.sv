@@ -237,7 +237,7 @@ module aloe_vector_store
       active_decided  <= 1'b0;
       active_used     <= 1'b0;
       active_done     <= 1'b0;
-      needed_row     <= '0;
+      needed_row      <= '0;
     end else begin
       if (frame_start) begin
         active_valid    <= waiting;
@@ -245,7 +245,7 @@ module aloe_vector_store
         active_decided  <= 1'b0;
         active_used     <= 1'b0;
         active_done     <= 1'b0;
-        needed_row     <= '0;
+        needed_row      <= '0;
       end else begin
         if (word_sof) begin
           active_tracking <= 1'b0;
@@ -285,11 +285,11 @@ module aloe_vector_store
   assign rows_available = active_tracking ? row_count : active_rows;
 
   // queue between the port and the memory
-  assign queue_write = word_keep;
-  assign queue_head  = queue[0];
-  assign head_distance = queue_head.sequence_number - retire_sequence;
-  assign slot_free   = head_distance < 3'd2;
-  assign queue_read  = queue_count != 2'd0 && !issue && slot_free;
+  assign queue_write      = word_keep;
+  assign queue_head       = queue[0];
+  assign head_distance    = queue_head.sequence_number - retire_sequence;
+  assign slot_free        = head_distance < 3'd2;
+  assign queue_read       = queue_count != 2'd0 && !issue && slot_free;
   assign queue_count_next = queue_count + {1'b0, queue_write} - {1'b0, queue_read};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -342,6 +342,7 @@ module aloe_vector_store
   end
 
   // bank retirement, only for rows whose words have all left the queue
+  // a frame's first row is marked in its slot, so the retire side can tell which frame each row is in
   assign written_sequence = queue_count != 2'd0 ? queue_head.sequence_number : write_sequence;
   assign retire_first     = first_row[retire_sequence[0]];
   assign candidate_id     = retire_first ? retire_id + 5'd1 : retire_id;
