@@ -238,7 +238,97 @@ module aloe_dms #(
     .stab_in_best   (stab_in_best)
   );
 
-  // stabilizer group: u_stabilizer, u_map_buffer, u_vector_store and u_map_writer go here
+  // stabilizer group
+  logic                  lookup_valid;
+  logic [10:0]           lookup_row;
+  logic [6:0]            lookup_block;
+  logic                  lookup_last;
+  logic [31:0]           lookup_vector;
+  logic                  lookup_done;
+  logic [1:0][3:0]       map_code;
+  logic                  map_present;
+
+  aloe_vector_store u_vector_store (
+    .clk               (pix_clk),
+    .rst_n             (pix_reset_n),
+    .scan_en           (scan_en),
+    .settings_active   (settings_active),
+    .settings_pending  (settings_pending),
+    .frame_start       (frame_start),
+    .row_start         (row_start),
+    .row_index         (row_index),
+    .mv_valid          (mv_valid),
+    .mv_ready          (mv_ready),
+    .mv_data           (mv_data),
+    .mv_sof            (mv_sof),
+    .lookup_valid      (lookup_valid),
+    .lookup_row        (lookup_row),
+    .lookup_block      (lookup_block),
+    .lookup_last       (lookup_last),
+    .lookup_vector     (lookup_vector),
+    .lookup_done       (lookup_done),
+    .count_vector_miss (count_vector_miss)
+  );
+
+  aloe_map_buffer u_map_buffer (
+    .clk              (pix_clk),
+    .rst_n            (pix_reset_n),
+    .scan_en          (scan_en),
+    .settings_active  (settings_active),
+    .settings_pending (settings_pending),
+    .frame_start      (frame_start),
+    .row_start        (row_start),
+    .row_index        (row_index),
+    .map_in_valid     (map_in_valid),
+    .map_in_ready     (map_in_ready),
+    .map_in_data      (map_in_data),
+    .map_in_sof       (map_in_sof),
+    .lookup_valid     (lookup_valid),
+    .lookup_row       (lookup_row),
+    .lookup_block     (lookup_block),
+    .lookup_last      (lookup_last),
+    .lookup_vector    (lookup_vector),
+    .lookup_done      (lookup_done),
+    .stab_in_valid    (stab_in_valid),
+    .stab_in_column   (stab_in_column),
+    .map_code         (map_code),
+    .map_present      (map_present),
+    .count_map_miss   (count_map_miss)
+  );
+
+  aloe_stabilizer #(
+    .DIRECTIONS (D)
+  ) u_stabilizer (
+    .clk             (pix_clk),
+    .rst_n           (pix_reset_n),
+    .scan_en         (scan_en),
+    .settings_active (settings_active),
+    .stab_in_valid   (stab_in_valid),
+    .stab_in_first   (stab_in_first),
+    .stab_in_score   (stab_in_score),
+    .stab_in_best    (stab_in_best),
+    .map_code        (map_code),
+    .map_present     (map_present),
+    .stab_out_valid  (stab_out_valid),
+    .stab_out_code   (stab_out_code)
+  );
+
+  aloe_map_writer u_map_writer (
+    .clk             (pix_clk),
+    .rst_n           (pix_reset_n),
+    .scan_en         (scan_en),
+    .settings_active (settings_active),
+    .stab_in_valid   (stab_in_valid),
+    .stab_in_column  (stab_in_column),
+    .stab_in_row     (stab_in_row),
+    .stab_out_valid  (stab_out_valid),
+    .block_code      (stab_out_code[0]),
+    .map_out_valid   (map_out_valid),
+    .map_out_ready   (map_out_ready),
+    .map_out_data    (map_out_data),
+    .map_out_sof     (map_out_sof),
+    .count_map_drop  (count_map_drop)
+  );
 
   // green
   logic                  green_valid;

@@ -23,17 +23,8 @@ package aloe_dms_pkg;
     map_en:     1'b1
   };
 
-  localparam int SCORE_BITS = 18;
-  localparam int CODE_BITS  = 4;
-
   // cycles from a stabilizer input beat to its codes
   localparam int STABILIZER_LATENCY = 4;
-
-  // cycles beyond three line periods from a raw beat to its rgb beat
-  localparam int LATENCY_EXTRA = 19;
-
-  // cycles from beat (y + 2, c + 1) in the port register to stab_in of beat (y, c)
-  localparam int K_STABILIZER_INPUT = 7;
 
   localparam int GRADIENT_STAGES = 5;
   localparam int OUTPUT_CREDITS  = 32;
