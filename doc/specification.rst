@@ -264,17 +264,36 @@ This holds whenever no raw beat is accepted in the two cycles after the last
 beat of a row, which every raster with horizontal blanking meets. ``L`` is
 fixed by the RTL, at most 24, and given in `Latency`_.
 
-``raw_ready`` is high whenever the input is in a frame or waiting for one, an
-output credit is free, and neither of the following holds: the input is in the
-two cycles after a row's last beat, or a frame's last beat has been taken and
-its flush rows have not yet left the pipeline. ``rgb_ready`` low therefore never
-stops the pipeline.
+``raw_ready`` comes from a flip-flop. It is high whenever the input is in a
+frame or waiting for one and an output credit is free, except in the second
+and third cycles after the one that accepted a row's last beat, and from a
+frame's last beat until that frame's last RGB beat is ready to leave. A beat
+accepted in the cycle right after a row's last beat is held in a short input
+queue, so nothing is lost, but its row then runs two cycles later than the rule
+above gives until the next gap. ``rgb_ready`` low never stops the pipeline.
 
 Latency
 -------
 
-L is set when the RTL is complete and never moves afterwards. The testbench
-checks the ``t(y, c)`` rule above on every RGB beat.
+``L`` is 19 cycles. It is fixed and the testbench checks the ``t(y, c)`` rule
+above on every RGB beat. The cycles are counted from the one in which a beat
+sits in the raw port register (``a + 1``):
+
+=========  ======================  ==============================================
+Cycle      Unit                    Work
+=========  ======================  ==============================================
+a + 1      input                   port register, queue, counts, border and flush
+a + 2      line buffer             beat staged, memory commands
+a + 3      window                  5 x 6 window, mirrored
+a + 4..8   gradient                differences, sums, scores, best
+a + 9..12  stabilizer              map step, tables, loop
+a + 13     green                   green along the code, green line writes
+a + 14..16 colour difference       differences, averages, rounding
+a + 17     output                  RGB register
+=========  ======================  ==============================================
+
+The RGB beat ``(y, c)`` is thus offered 17 cycles after the beat ``(y + 3, c + 2)``
+that completes its window, which is ``L - 2``.
 
 Throughput
 ----------
