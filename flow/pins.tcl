@@ -44,16 +44,29 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# north edge: the clock at the middle, streams on either side in data-flow order
+# north edge: the clock at the middle and the streams on either side in
+# data-flow order; the east column reaches the north edge, so the pins east of
+# the clock close up as far as needed to end short of it
 set clock_index [lsearch -exact $north $north_clock_pin]
-lassign $track_pitch($north_pin_layer) pitch_x
+lassign $track_pitch($north_pin_layer) track
 set middle [expr {$die_width / 2.0}]
+set east_end [expr {$core_urx - $macro_width - $macro_halo_x}]
+set west_pitch [expr {min($north_pin_pitch, ($middle - $core_left) / max($clock_index, 1))}]
+set east_pitch [expr {min($north_pin_pitch, ($east_end - $middle) / max([llength $north] - $clock_index - 1, 1))}]
+set west_pitch [expr {floor($west_pitch / $track) * $track}]
+set east_pitch [expr {floor($east_pitch / $track) * $track}]
+if {min($west_pitch, $east_pitch) < 2 * $track} {
+  error "[llength $north] north pins do not fit beside the east column"
+}
 set index 0
 foreach name $north {
-  set x [snap [expr {$middle + ($index - $clock_index) * $north_pin_pitch}] $pitch_x]
-  place_pin -pin_name $name -layer $north_pin_layer -location [list $x $die_height] -force_to_die_boundary
+  set offset [expr {$index - $clock_index}]
+  set x [expr {$middle + $offset * ($offset < 0 ? $west_pitch : $east_pitch)}]
+  place_pin -pin_name $name -layer $north_pin_layer -location [list [snap $x $track] $die_height] \
+    -force_to_die_boundary
   incr index
 }
+puts [format "north pins every %.2f um west of the clock and %.2f um east of it" $west_pitch $east_pitch]
 
 # west edge above the raw column, centred in the space left there
 lassign $track_pitch($west_pin_layer) pitch_x pitch_y

@@ -17,9 +17,12 @@ read_db $layout_dir/pdn.odb
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
-# the test pins stay free here, so that shift paths are timed and repaired as
-# well and scan_en gets its buffer tree; sign-off holds them in each mode
+# the test pins stay free here, so that scan_en gets its buffer tree and shift
+# paths are timed and repaired too; sign-off holds them in each mode
 unset_case_analysis [get_ports {test_mode scan_en}]
+# their input delays count from pix_clk, but in function they are still and in
+# shift both clocks are one, so paths from them into reg_clk flops are false
+set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
