@@ -47,49 +47,64 @@ write_db $layout_dir/place.odb
 write_def $layout_dir/placed.def
 write_verilog $layout_dir/placed.v
 
-# timing at the slow corner, with the sram, stabilizer loop and port paths by name
-set report $layout_dir/place_timing.rpt
+# timing at the slow corner: all paths, the sram reads and inputs, the
+# stabilizer loop and each interface's ports
+proc path_slack {args} {
+  set slack ""
+  foreach path_end [find_timing_paths -path_delay max -corner slow {*}$args] {
+    set value [sta::time_sta_ui [$path_end slack]]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  if {$slack eq ""} {
+    return none
+  }
+  return [format %.3f $slack]
+}
+
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set macros {}
-set loop {}
 set cell_area 0.0
 set macro_area 0.0
-set dbu [$block getDefUnits]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
-    lappend macros [$inst getName]
+    lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
-    if {[string match u_stabilizer* [$inst getName]] && [$master getName] in $scan_masters} {
-      lappend loop [$inst getName]
-    }
   }
 }
+set macros [get_cells [lmap inst $macros {$inst getName}]]
+set loop [get_cells $loop_registers]
+
+set report $layout_dir/place_timing.rpt
 report_worst_slack -max -digits 3 > $report
 report_tns -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} >> $report
-report_checks -path_delay max -corner slow -from [get_cells $macros] -group_path_count 3 >> $report
-report_checks -path_delay max -corner slow -to [get_cells $macros] -group_path_count 3 >> $report
-if {$loop ne {}} {
-  report_checks -path_delay max -corner slow -from [get_cells $loop] -to [get_cells $loop] >> $report
-}
+report_checks -path_delay max -corner slow -from $macros -group_path_count 3 >> $report
+report_checks -path_delay max -corner slow -to $macros -group_path_count 3 >> $report
+report_checks -path_delay max -corner slow -from $loop -to $loop >> $report
+
+set summary [open $layout_dir/place_summary.txt w]
+puts $summary [format "utilization %.1f%% of the core less the macros" \
+  [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+puts $summary [format "setup worst slack %.3f ns, total %.3f ns" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $summary [format "hold worst slack %.3f ns, ideal clocks" [sta::worst_slack -min]]
+puts $summary "sram reads [path_slack -from $macros] ns, sram inputs [path_slack -to $macros] ns"
+puts $summary "stabilizer loop [path_slack -from $loop -to $loop] ns"
 foreach interface {raw mv map_in map_out rgb reg} {
   set inputs [get_ports -quiet "${interface}_*" -filter "direction == input"]
   set outputs [get_ports -quiet "${interface}_*" -filter "direction == output"]
-  if {$inputs ne ""} {
-    report_checks -path_delay max -corner slow -from $inputs >> $report
-  }
-  if {$outputs ne ""} {
-    report_checks -path_delay max -corner slow -to $outputs >> $report
-  }
+  report_checks -path_delay max -corner slow -from $inputs >> $report
+  report_checks -path_delay max -corner slow -to $outputs >> $report
+  puts $summary "$interface ports in [path_slack -from $inputs] ns, out [path_slack -to $outputs] ns"
 }
-set setup_slack [sta::worst_slack -max]
-set setup_total [sta::total_negative_slack -max]
-set hold_slack [sta::worst_slack -min]
 
 # congestion, judged once from a global route that is not kept
 foreach {layer adjustment} $layer_adjustment {
@@ -103,11 +118,5 @@ if {[file exists $layout_dir/congestion.rpt]} {
   set congested [regexp -all {violation type} [read $congestion]]
   close $congestion
 }
-
-set summary [open $layout_dir/place_summary.txt w]
-puts $summary [format "utilization %.1f%% of the core less the macros" \
-  [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
-puts $summary [format "setup worst slack %.3f ns, total %.3f ns" $setup_slack $setup_total]
-puts $summary [format "hold worst slack %.3f ns, ideal clocks" $hold_slack]
 puts $summary "gcell edges over the adjusted capacity $congested"
 close $summary

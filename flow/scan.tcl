@@ -219,13 +219,18 @@ proc scan_stitch {} {
       }
 
       # the port gets a buffer of its own, and the constant that drove it goes if nothing else uses it
-      set bterm [$block findBTerm "$::scan_out_port\[$chain\]"]
+      set port "$::scan_out_port\[$chain\]"
+      set bterm [$block findBTerm $port]
       set old_net [$bterm getNet]
       if {$old_net ne "NULL"} {
         $bterm disconnect
         remove_dangling $old_net
       }
-      set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+      set kept [$block findNet $port]
+      if {$kept ne "NULL"} {
+        $kept rename "${::scan_out_port}_constant_$chain"
+      }
+      set out_net [odb::dbNet_create $block $port]
       $bterm connect $out_net
       set buffer [odb::dbInst_create $block [$db findMaster $::scan_out_buffer] "scan_out_buffer_$chain"]
       [$buffer findITerm A] connect $net

@@ -111,3 +111,4 @@ set scan_out_buffer sg13g2_buf_2
 # placement
 set place_density 0.70
 set place_seed 1
+set loop_registers {u_stabilizer.stab_out_code*}
