@@ -1,0 +1,250 @@
+Aloe-DMS floorplan
+==================
+
+``aloe_dms`` is a single rectangle with its 15 SRAM macros in two columns, one
+along the west edge of the core and one along the east edge, and the logic in
+the strip between them. Every stream enters and leaves on the north edge, with
+``pix_clk`` at the middle. The register port and the scan pins use the west edge
+above the raw column. The sizes below are derived from the synthesized netlist
+and are held by ``flow/settings.tcl``.
+
+.. image:: images/placement.png
+   :width: 300px
+   :alt: placed design, cell density in 20 um bins
+
+Outline
+-------
+
+Starting utilization is the standard-cell area after scan insertion over the
+core area less the macros, and it is 62%. The core area follows from the cell
+area as placed at the floorplan stage, after synthesis buffers are removed and
+every flop is swapped for its scan twin.
+
+=====================================  ==================
+Quantity                               Value
+=====================================  ==================
+Synthesized cells (DIRECTIONS = 8)     37,146
+Flops, all scan                        11,808
+Cell area after scan                   981,300 um2
+Macro area                             1,165,567 um2
+Core area at 62%                       2,748,309 um2
+Core height                            2,048.76 um
+Core width                             1,341.60 um
+Core margins (x, y)                    20.16 um, 22.68 um
+Die                                    1,381.92 x 2,094.12 um
+Aspect (limit 1.6)                     1.52
+Starting utilization                   61.99%
+=====================================  ==================
+
+The macro area is 14 x 416.64 x 191.34 um2 for the 512x32 macros plus
+416.64 x 118.78 um2 for the 256x32 one. The core height comes from the raw
+column, which is 1,856.72 um tall (four pairs of 462.68 um and three gaps of
+2 um). Above it the 97 west pins take 161 um at 1.68 um, and the input stage
+and the register file sit beside them, so the core is 542 rows of 3.78 um,
+which leaves 192 um above the column. The width is the core area over that
+height, rounded up to whole sites of 0.48 um.
+
+The core lies 20 um inside the die, rounded up to whole sites (42) in x and
+whole rows (6) in y, because the rows are laid from the die's origin. When the
+netlist changes, the width is derived again by the same rule. The outline is
+fixed at RTL freeze.
+
+Macros
+------
+
+Each pair of macros faces an 80 um channel: the lower macro is mirrored (``MX``,
+pins up) and the upper one is upright (``R0``, pins down). Pairs stand back to
+back, 2 um apart, because the macros' metal2 obstructions reach within 0.03 um
+of their top edge. No macro is rotated. Both columns are flush with the core
+edge, so each channel is closed on the outside and opens toward the core.
+
+=======  ===================================  ==============  =================
+Column   Macros, from the south               x (um)          Channels (y, um)
+=======  ===================================  ==============  =================
+west     RAW pairs 0 to 3                     20.16           214.02, 678.70,
+                                                              1,143.38, 1,608.06
+east     VEC, MAP pair, GREEN pairs 1 and 0   945.12          599.40, 870.74,
+                                                              1,335.42, 1,800.10
+=======  ===================================  ==============  =================
+
+The vector store is mirrored and faces up into its own channel below the map
+pair. The floorplan finds macros by master and by the unit in their instance
+path (``u_line_buffer``, ``u_green_buffer``, ``u_map_buffer``,
+``u_vector_store``), orders each group by name and takes the first of each pair
+as its lower macro. The floorplan stage stops if a group has the wrong count,
+if a macro belongs to no group, or if the withdrawn 512x64 macro appears.
+
+Channels
+--------
+
+A channel holds its pair's capture flops, the address fan-out and the hold
+buffers of the SRAM inputs. The 64 capture flops of a pair take 2.6 of the
+channel's 18 rows of 416.64 um, and the rest is left for the fan-out, the hold
+buffers and logic. The height is set by the mouth, through which a pair's data,
+mask, address and read data pass, about 200 signals. The 80 um gives 190 tracks
+on each of metal3 and metal5, and routes can also cross the macros on metal5 and
+top metal 1.
+
+============================  ======  ==========================================
+Keep-out                      um      Reason
+============================  ======  ==========================================
+Macro edge facing the core    10      room at the macro corner for routes into
+                                      the channel
+Pin edge and back             4       via access to the metal2 pins
+Channel mouth                 30      a soft blockage, so that general logic
+                                      does not settle where the channel's
+                                      routes leave
+============================  ======  ==========================================
+
+Pins
+----
+
+=========================  ==========================================  ========  ========
+Edge                       Ports                                       Layer     Pitch
+=========================  ==========================================  ========  ========
+north, west of middle      raw, motion vectors, previous map           Metal4    3.84 um
+north, middle              ``pix_clk`` at x = 691.20 um, then          Metal4    1.44 um
+                           ``pix_rst_n``
+north, east of middle      current map, RGB                            Metal4    1.44 um
+west, above raw column     register port, ``test_mode``, ``scan_en``,  Metal3    1.68 um
+                           ``scan_in``, ``scan_out``
+=========================  ==========================================  ========  ========
+
+The north order is ``flow/pin_order``, west to east, each bus from bit 0. The
+east column reaches the north edge at x = 945.12 um, so the 143 pins east of
+the clock close up to three tracks to end before it, while the 130 pins west of
+it keep 3.84 um. No pin lies on the south or east edge.
+
+Power grid
+----------
+
+=============  ===========  =========  =================  =====================
+Layer          Use          Width um   Pitch um, a net    Place
+=============  ===========  =========  =================  =====================
+Metal1         rails        0.44       3.78 (rows)        along the rows
+Metal5         core straps  1.3        75.6               midway between rails
+Metal5         over macros  2.0        22.68              from 3 um above the
+                                                          macro's lower edge
+TopMetal1      straps and   2.2        37.8               power at 9.45 um,
+               block pins                                 ground 18.9 um later
+TopMetal2      none                                       the chip's grid
+=============  ===========  =========  =================  =====================
+
+Rails reach the top metal 1 straps through via stacks at every crossing, and
+the metal5 straps join top metal 1 where they cross. Over each macro the metal5
+straps cross the vertical metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``.
+``VDD!`` covers only the 38.8 um next to the macro's pin edge, so the macro
+strap pitch must put a power strap inside that band: at 22.68 um with 2 um
+straps, any 24.68 um band holds a whole strap of each net.
+
+The core metal5 straps run midway between two rails and are 1.3 um wide.
+Narrower straps leave no room for the top via, whose top metal 1 enclosure needs
+1.26 um. Wider ones come within a micron of the rails beside them, and the grid
+then leaves those rails without vias.
+
+A rail carries its row's current to the nearest via stack, so its drop grows
+with the square of the distance between stacks, and the top metal 1 pitch sets
+that distance. At 37.8 um a net, no point of a rail lies more than 18.9 um from
+a stack. The static drop is judged with sources where the chip's top metal 2
+straps will cross the block's top metal 1 straps, at the chip grid pitch that
+the integration notes give. With sources every 200 um along each strap, an
+input activity of 0.2 (test pins and resets held still) and the typical corner,
+the placed design draws 74 mW, and the worst drop is 5.0 mV (0.42%) on ``VDD``
+and 2.6 mV (0.22%) on ``VSS``. This is an estimate before the clock tree and
+without the workload's activity. It leaves most of the 3% limit to the chip's
+own grid, since the drops of the two levels add.
+
+No top metal 2 is drawn, and no routing track is made on it, so the rule for
+top metal 2 lines wider than 5 um has nothing to apply to.
+
+Scan chains
+-----------
+
+Flops are swapped for scan flops after the floorplan (``sg13g2_dfrbp`` and
+``sg13g2_dfrbpq`` for their ``sg13g2_sdfrbp`` and ``sg13g2_sdfrbpq`` twins) with
+``SCE`` on ``scan_en``, and are stitched after a first global placement. Each
+chain holds the flops of one clock, found by tracing its clock pin back through
+buffers and clock gates to ``pix_clk`` or ``reg_clk``.
+
+=======  =========  =====================
+Chain    Clock      Flops
+=======  =========  =====================
+0 to 6   pix_clk    1,437 each
+7        pix_clk    1,438
+8        reg_clk    311
+=======  =========  =====================
+
+A clock's flops are cut into bands of equal count from north to south, one band
+a chain. A chain runs east along the upper half of its band and back west along
+the lower half, in 40 um columns taken up and down in turn, so both its ends lie
+at the west edge near the scan pins. A chain never ends on the first stage of a
+synchronizer (a flop whose data comes from the other clock's flops or from a
+constant): such a flop is moved back from the end. Each scan output gets a
+buffer of its own, and the constants that drove the outputs before are removed.
+
+Placement
+---------
+
+Placement loads the slow and fast corners and the functional constraints, with
+the scan flops, clock gates, 5% derates and the 250 ps setup uncertainty in.
+``test_mode`` and ``scan_en`` are left free, so that ``scan_en`` gets a buffer
+tree and the shift paths are timed. Their paths into ``reg_clk`` flops are false
+in placement, because the pins are still in function and both clocks are one
+in shift. After the first placement and the stitching, placement is redone
+timing-driven at a density of 0.70, then ports get buffers and cells are
+repaired, legalized and improved. One global route judges congestion and is
+not kept.
+
+Figures of the placed design, slow corner, ideal clocks:
+
+===================================  =========
+Item                                 Value
+===================================  =========
+Utilization, cells after repair      66.9%
+Worst setup slack                    +0.437 ns
+Total negative setup slack           0
+SRAM reads                           +0.503 ns
+SRAM inputs (setup)                  +4.800 ns
+Stabilizer loop                      +1.423 ns
+Raw in, out                          +2.887, +2.427 ns
+Motion vectors in, out               +1.917, +1.162 ns
+Previous map in, out                 +1.639, +1.095 ns
+Current map in, out                  +1.754, +2.975 ns
+RGB in, out                          +1.118, +3.311 ns
+Register port in, out                +4.207, +9.739 ns
+Worst hold slack                     -0.562 ns
+Gcell edges over adjusted capacity   71 (none over the real capacity)
+===================================  =========
+
+The worst setup path runs from ``test_mode`` to the recovery check of a
+pixel-domain flop's reset. All 481 hold misses are at SRAM data, mask and
+address inputs, which the early SRAM clock and the hold buffers of the clock
+tree stage are to cover. The congested gcell edges lie at the mouths of the
+west channels and inside them.
+
+Make targets
+------------
+
+==========================  ===================================================
+Target                      Result in ``build/layout``
+==========================  ===================================================
+``floorplan``               ``floorplan.odb``, ``floorplan.def``
+``pdn``                     ``pdn.odb``
+``place``                   ``place.odb``, ``placed.def``, ``placed.v``,
+                            ``place_timing.rpt``, ``place_summary.txt``,
+                            ``congestion.rpt``, ``scan_chains.txt``
+``picture``                 ``doc/images/placement.png``
+``check-floorplan``         the placed design against the targets below
+``check-floorplan-cases``   each bad case in ``tests/cases`` must fail the check
+==========================  ===================================================
+
+A stage runs again only when the content of its inputs changes.
+``check-floorplan`` holds the floorplan DEF and the placed DEF, with the
+settings, to these targets: outline and margins, aspect at most 1.6, starting
+utilization of 62 +- 2%, 15 macros of the two masters, none turned, the column
+and channel arrangement above, no cell in a keep-out, a soft blockage at every
+channel mouth, the pin edges and order with ``pix_clk`` at the middle, every
+flop a scan flop in exactly one chain of its own clock, balanced chains, no
+chain ending on a synchronizer's first stage, routing from Metal1 to TopMetal1
+with nothing on TopMetal2, supply pins on TopMetal1, and metal5 straps on the
+metal4 supply pins of every macro.
