@@ -41,14 +41,6 @@ set track_pitch(Metal4) {0.48 0.42}
 set track_pitch(Metal5) {0.48 0.42}
 set track_pitch(TopMetal1) {2.28 2.28}
 
-# routing layers
-set signal_layers Metal2-TopMetal1
-set clock_layers Metal2-TopMetal1
-set bottom_layer Metal1
-set top_layer TopMetal1
-set forbidden_layers {TopMetal2}
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-
 # macros: group, master, unit instance
 set macro_groups {
   raw   RM_IHPSG13_1P_512x32_c2_bm_bist u_line_buffer
@@ -112,3 +104,11 @@ set scan_out_buffer sg13g2_buf_2
 set place_density 0.70
 set place_seed 1
 set loop_registers {u_stabilizer.stab_out_code*}
+
+# routing layers
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set bottom_layer Metal1
+set top_layer TopMetal1
+set forbidden_layers {TopMetal2}
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
