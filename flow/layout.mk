@@ -10,11 +10,12 @@ LAYOUT_ENV := LAYOUT_NETLIST=$(NETLIST) LAYOUT_SDC='$(SDC_FUNC)' LAYOUT_DIR=$(LA
 PLATFORM_VIEWS := $(PLATFORM_DIR)/platform.tcl $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 PLATFORM_TIMING := $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SETRC_FILE)
 
-# one stage: script, log, and the log's tail when it fails
+# one stage: script, log, and the log's tail when it fails, with its database
+# removed so that a half-done stage is not taken as done
 define run_stage
 	@mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit flow/$(1).tcl \
-	  > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	  > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 endef
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-cases
