@@ -111,7 +111,7 @@ west, above raw column     register port, ``test_mode``, ``scan_en``,  Metal3   
 =========================  ==========================================  ========  ========
 
 The north order is ``flow/pin_order``, west to east, each bus from bit 0. The
-east column reaches the north edge at x = 945.12 um, so the 143 pins east of
+east column reaches the north edge at x = 945.12 um, so the 144 pins east of
 the clock close up to three tracks to end before it, while the 130 pins west of
 it keep 3.84 um. No pin lies on the south or east edge.
 
