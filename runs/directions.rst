@@ -1,0 +1,50 @@
+DIRECTIONS trial synthesis
+==========================
+
+The complete RTL at commit ``6ee6805`` was synthesized flat at the slow corner
+against the functional constraints, once for each accepted value of
+``DIRECTIONS``, with ``make directions``. The value was passed as a top-level
+parameter, and the RTL default of 8 was left as it is.
+
+Results
+-------
+
+==========  ===========  =========  =========  ====================  ======================
+DIRECTIONS  Logic cells  All cells  Registers  Standard-cell area    Estimated setup slack
+==========  ===========  =========  =========  ====================  ======================
+4           31,676       32,844     11,004     0.746 mm2             +0.001 ns
+8           35,924       37,146     11,808     0.821 mm2             +0.04 ns
+12          42,707       44,757     12,644     0.932 mm2             +0.06 ns
+==========  ===========  =========  =========  ====================  ======================
+
+Logic cells exclude buffers, tie cells and the 15 SRAM macros, which all cells
+include. The standard-cell area excludes the macros (1.166 mm2). The slack is
+synthesis's own estimate of the layout at 7.936 ns, with wires, clock tree and
+port buffers. The plain timing of the netlist without that estimate reads
+-1.5 to -1.1 ns, because it leaves the high-fanout nets unbuffered.
+
+Lines of the synthesis log at ``DIRECTIONS`` = 8::
+
+  Note: [FLOW-040] 37146 cells, 11808 of them registers, area 1986201.0; the clock of
+  7.94 ns is met with 0.04 ns to spare, by an estimate of the layout
+
+Outcome
+-------
+
+``DIRECTIONS`` = 12 comes nearest the planned 105,000 cells, yet reaches only
+43% of it. The count grows by about 12% from 4 to 8 and by 20% from 8 to 12,
+where the plan expected a third off at 4. Most of the block is the fixed
+pipeline, whose 11,000 to 12,600 registers make up a third of the cells, and
+the standard-cell area at any value is under half the planned 1.9 mm2. The
+floorplan, sized from the placed cell area, follows the value that is chosen.
+
+The Makefile passes ``DIRECTIONS`` only when it is given, so the build follows
+the RTL default. Sign-off and the testbench elaborate the RTL with its default
+too, so the chosen value belongs there, and synthesis, layout and the
+equivalence check then follow it unchanged.
+
+Not checked
+-----------
+
+The equivalence check was run at the default of 8 only. No layout was made at
+4 or 12.
