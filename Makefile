@@ -90,9 +90,10 @@ $(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_DIR)/inputs.sha256 $(EQUIVALENCE_NETLIS
 
 # testbench in the simulator, one run for each entry of design.json
 BENCH_DIR := $(BUILD)/bench
+BENCH_RUNS := $(BENCH_DIR)/runs.txt
 bench:
 	@mkdir -p $(BENCH_DIR)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_RUNS)
 	$(run_bench)
 
 # sign-off constraints and taps on the placed design
