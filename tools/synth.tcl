@@ -29,6 +29,7 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # the clock gates instantiated in the rtl stay, enabled or not
 set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
+puts "clock gates held: [llength $gates]"
 if {[llength $gates]} {
   set_dont_touch $gates
 }
