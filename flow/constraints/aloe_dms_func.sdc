@@ -16,9 +16,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# functional mode: the chip ties both test pins low outside scan test
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# the chip holds both test pins low outside scan test
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]

@@ -16,9 +16,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan shift mode
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+# the tester holds both test pins high while the chains shift
+set_case_analysis 1 [get_ports {test_mode scan_en}]
 # the tester holds both resets released while the chains shift
 set_case_analysis 1 [get_ports {pix_rst_n reg_rst_n}]
 
