@@ -1,7 +1,6 @@
 #!/bin/bash
-# usage: tools/bench.sh LOG_DIR RUN_LIST
-# Runs the testbench once for each line of RUN_LIST (its plusargs) in poppy.
-# Reads BENCH_TOP, BENCH_SOURCES and PIX_PERIOD from the environment.
+# usage: tools/bench.sh LOG_DIR RUN_LIST, with BENCH_TOP, BENCH_SOURCES and PIX_PERIOD set
+# one run for each line of plusargs in RUN_LIST
 set -uo pipefail
 
 log_dir=$1

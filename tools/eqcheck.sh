@@ -1,6 +1,5 @@
 #!/bin/bash
-# usage: tools/eqcheck.sh JOB_DIR NETLIST HINTS_DIR
-# Reads TOP, RTL_FILES, LIBS, PARAMETERS, THREADS and BUDGET from the environment.
+# usage: tools/eqcheck.sh JOB_DIR NETLIST HINTS_DIR, with TOP, RTL_FILES, LIBS, PARAMETERS, THREADS and BUDGET set
 set -euo pipefail
 
 job_dir=$1

@@ -1,5 +1,5 @@
 # usage: tclsh tools/inner_port.tcl NETLIST MODULE PORT OUT
-# Writes a copy of NETLIST in which PORT of MODULE is an inner net.
+# the copy keeps PORT as an inner net of MODULE
 lassign $argv source module port target
 
 set channel [open $source r]

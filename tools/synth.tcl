@@ -1,5 +1,4 @@
-# gatesyn script, run as: gatesyn tools/synth.tcl
-# Inputs come from the environment that tools/tools.mk sets.
+# run as: gatesyn tools/synth.tcl, with the SYNTH_ variables of tools.mk in the environment
 
 set top $env(SYNTH_TOP)
 set out $env(SYNTH_OUT)
