@@ -1,7 +1,4 @@
 # usage: tclsh flow/platform/make_platform.tcl OUT_DIR
-# Copies the technology set-up for aloe_dms out of the installed kit. Only the
-# two SRAM shapes that the design uses are taken, so the withdrawn 512x64 shape
-# can't reach synthesis, the layout or the GDS merge.
 
 set out [file join [pwd] [lindex $argv 0]]
 if {![llength $argv]} { puts stderr "usage: make_platform.tcl OUT_DIR"; exit 2 }
@@ -11,6 +8,8 @@ set kit $pdk_root/ihp-sg13g2/libs.ref
 set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
 set orfs_platform $flow_home/platforms/ihp-sg13g2
 
+# Only the two SRAM shapes in use are taken, so the withdrawn 512x64 shape can't
+# reach synthesis, the layout or the GDS merge.
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist
 
