@@ -1,5 +1,5 @@
 module aloe_dms #(
-  parameter int DIRECTIONS  = 8,
+  parameter int DIRECTIONS  = 12,
   parameter int SCAN_CHAINS = 9
 ) (
   // pixel clock and reset
