@@ -42,7 +42,7 @@
   "model": "tb/aloe_dms_model.sv",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/aloe_dms_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["flow/constraints/aloe_dms_func.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
