@@ -23,3 +23,9 @@ define run_bench
 	BENCH_TOP=$(BENCH_TOP) BENCH_SOURCES='$(RTL_FILES) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES)' \
 	PIX_PERIOD=$(PIX_PERIOD) THREADS=$(THREADS) tools/bench.sh $(BENCH_DIR) $(BENCH_RUNS)
 endef
+
+# four-state simulation into a log: $(1) log, $(2) top, $(3) sources, defines and plusargs
+run_simulation = poppy sim $(3) --top $(2) --seed 1 --threads $(SIM_THREADS) > $(1) 2>&1
+
+# gate-level cells without their specify blocks
+GATE_SIM_OPTIONS := -nospecify
