@@ -59,6 +59,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 include flow/layout.mk
 LAST_NETLIST ?= $(NETLIST)
 PLACED_DEF ?= $(BUILD)/layout/placed.def
+include tests/netlist.mk
 
 # cell counts at each accepted DIRECTIONS value
 DIRECTIONS_VALUES := 4 8 12
