@@ -5,7 +5,7 @@ KIT_CELL_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)
 KIT_SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(macro).v) \
   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan-sim scan-sim-case
+.PHONY: scan-sim scan-sim-case xcheck xcheck-case
 
 # scan shift through every chain of the stitched netlist
 SCAN_NETLIST ?= $(LAST_NETLIST)
@@ -42,3 +42,31 @@ scan-sim-case:
 	@grep -q '^chain 3: FAIL' $(SCAN_CASE_DIR)/scan_sim.log || \
 	  { tail -n 5 $(SCAN_CASE_DIR)/make.log; echo "scan-sim-case: FAILED, chain 3 not reported"; exit 1; }
 	@echo "scan-sim-case: the cut chain was caught"
+
+# four-state simulation of the rtl, no control output unknown after reset
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_LOG ?= $(NETLIST_SIM_DIR)/xcheck.log
+
+xcheck:
+	@mkdir -p $(dir $(XCHECK_LOG))
+	@$(call run_simulation,$(XCHECK_LOG),xcheck_tb,+define+FUNCTIONAL $(XCHECK_RTL) $(KIT_SRAM_MODELS) \
+	  tb/cells/sg13g2_slgcp_1.v tests/xcheck/xcheck_tb.sv); \
+	status=$$?; \
+	grep -E ' unknown in |cycles checked|^traffic|XCHECK' $(XCHECK_LOG); \
+	if [ $$status -ne 0 ] || ! grep -qx 'XCHECK PASS' $(XCHECK_LOG); then \
+	  grep -q 'XCHECK' $(XCHECK_LOG) || tail -n 20 $(XCHECK_LOG); \
+	  echo "xcheck: FAILED, see $(XCHECK_LOG)"; exit 1; \
+	fi
+
+# the same check on a copy of the rtl without the reset of rgb_valid, which must fail there
+XCHECK_CASE_DIR := $(NETLIST_SIM_DIR)/valid_reset
+
+xcheck-case:
+	python3 tests/cases/drop_valid_reset.py $(XCHECK_CASE_DIR)/rtl $(RTL_FILES)
+	@if $(MAKE) --no-print-directory xcheck XCHECK_RTL='$(addprefix $(XCHECK_CASE_DIR)/rtl/,$(notdir $(RTL_FILES)))' \
+	  XCHECK_LOG=$(XCHECK_CASE_DIR)/xcheck.log > $(XCHECK_CASE_DIR)/make.log 2>&1; then \
+	  echo "xcheck-case: FAILED, the missing reset passed"; exit 1; \
+	fi
+	@grep '^rgb_valid unknown' $(XCHECK_CASE_DIR)/xcheck.log || \
+	  { tail -n 5 $(XCHECK_CASE_DIR)/make.log; echo "xcheck-case: FAILED, rgb_valid not reported"; exit 1; }
+	@echo "xcheck-case: the missing reset was caught"
