@@ -176,11 +176,15 @@ module aloe_map_writer
       read_pointer  <= '0;
       queue_count   <= '0;
       map_out_valid <= 1'b0;
+      map_out_sof   <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {1'b0, push};
       read_pointer  <= read_pointer + {1'b0, load};
       queue_count   <= queue_count + {2'd0, push} - {2'd0, load};
       map_out_valid <= queue_count != 3'd0 || (map_out_valid && !map_out_ready);
+      if (load) begin
+        map_out_sof <= queue_head[64];
+      end
     end
   end
 
@@ -211,7 +215,6 @@ module aloe_map_writer
   );
 
   always_ff @(posedge output_clk) begin
-    map_out_sof  <= queue_head[64];
     map_out_data <= queue_head[63:0];
   end
 
