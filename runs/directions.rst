@@ -39,12 +39,13 @@ the standard-cell area at any value is under half the planned 1.9 mm2. The
 floorplan, sized from the placed cell area, follows the value that is chosen.
 
 The Makefile passes ``DIRECTIONS`` only when it is given, so the build follows
-the RTL default. Sign-off and the testbench elaborate the RTL with its default
-too, so the chosen value belongs there, and synthesis, layout and the
-equivalence check then follow it unchanged.
+the RTL default, which sign-off and the testbench elaborate too. The default
+was then set to 12 in the RTL (commit ``19817e1``). Synthesis of the RTL at
+commit ``fe31cdc`` with that default gives 44,745 cells, 12 fewer than above
+after small RTL changes, with +0.07 ns of estimated slack.
 
 Not checked
 -----------
 
-The equivalence check was run at the default of 8 only. No layout was made at
-4 or 12.
+The equivalence check was run at 8 before the change and at 12 after it, and
+proved both netlists equal to the RTL. No layout was made at 4.
