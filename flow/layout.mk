@@ -3,26 +3,29 @@ PLACED_DEF := $(LAYOUT_DIR)/placed.def
 LAST_NETLIST := $(LAYOUT_DIR)/placed.v
 LAYOUT_OUTPUTS := $(LAYOUT_DIR)/floorplan.def $(PLACED_DEF) $(LAST_NETLIST)
 OPENROAD_EXE ?= openroad
+STAGE_THREADS := 4
 PICTURE := doc/images/placement.png
 
 LAYOUT_ENV := LAYOUT_NETLIST=$(NETLIST) LAYOUT_SDC='$(SDC_FUNC)' LAYOUT_DIR=$(LAYOUT_DIR) \
-  LAYOUT_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+  LAYOUT_THREADS=$(STAGE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 PLATFORM_VIEWS := $(PLATFORM_DIR)/platform.tcl $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 PLATFORM_TIMING := $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SETRC_FILE)
 
-# one stage: script, log, and the log's tail when it fails, with its database
-# removed so that a half-done stage is not taken as done
+# one stage: script, thread count where it differs, log, and the log's tail when
+# it fails, with its database removed so that a half-done stage is not taken as done
 define run_stage
 	@mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_ENV) $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit flow/$(1).tcl \
+	$(LAYOUT_ENV) LAYOUT_THREADS=$(or $(2),$(STAGE_THREADS)) $(OPENROAD_EXE) -no_init -no_splash \
+	  -threads $(or $(2),$(STAGE_THREADS)) -exit flow/$(1).tcl \
 	  > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 endef
 
-.PHONY: floorplan pdn place picture check-floorplan check-floorplan-cases
+.PHONY: floorplan pdn place cts picture check-floorplan check-floorplan-cases
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place.odb
+cts: $(LAYOUT_DIR)/cts.odb
 
 # outline, macros, keep-outs, pins and the scan swap
 $(LAYOUT_DIR)/floorplan.inputs: FORCE
@@ -51,6 +54,15 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.inputs
 
 $(PLACED_DEF) $(LAST_NETLIST): $(LAYOUT_DIR)/place.odb
 
+# clock trees, the sram branch and timing repair
+$(LAYOUT_DIR)/cts.inputs: $(LAYOUT_DIR)/place.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/place.odb flow/settings.tcl flow/cts.tcl \
+	  $(SDC_FUNC) $(PLATFORM_VIEWS) $(PLATFORM_TIMING),)
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.inputs
+	$(call run_stage,cts)
+	@cat $(LAYOUT_DIR)/cts_summary.txt
+
 picture: $(PLACED_DEF)
 	@mkdir -p $(dir $(PICTURE))
 	$(LAYOUT_ENV) PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
@@ -58,7 +70,7 @@ picture: $(PLACED_DEF)
 	@ls -l $(PICTURE)
 
 # the placed design against the floorplan and scan targets
-CHECK_FLOORPLAN = $(LAYOUT_ENV) $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit \
+CHECK_FLOORPLAN = $(LAYOUT_ENV) $(OPENROAD_EXE) -no_init -no_splash -threads $(STAGE_THREADS) -exit \
   scripts/check_floorplan.tcl
 
 check-floorplan:

@@ -105,6 +105,16 @@ set place_density 0.70
 set place_seed 1
 set loop_registers {u_stabilizer.stab_out_code*}
 
+# clock trees
+set sram_clock pix_clk
+set sram_clock_pin A_CLK
+set cts_leaf_fanout 8
+set cts_buffer_distance 300.0
+set cts_root_buffer sg13g2_buf_16
+set sram_channel_buffer sg13g2_buf_4
+set setup_margin 0.0
+set hold_margin 0.1
+
 # routing layers
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
