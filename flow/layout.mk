@@ -4,6 +4,7 @@ LAST_NETLIST := $(LAYOUT_DIR)/placed.v
 LAYOUT_OUTPUTS := $(LAYOUT_DIR)/floorplan.def $(PLACED_DEF) $(LAST_NETLIST)
 OPENROAD_EXE ?= openroad
 STAGE_THREADS := 4
+ROUTE_THREADS := 8
 PICTURE := doc/images/placement.png
 
 LAYOUT_ENV := LAYOUT_NETLIST=$(NETLIST) LAYOUT_SDC='$(SDC_FUNC)' LAYOUT_DIR=$(LAYOUT_DIR) \
@@ -20,12 +21,13 @@ define run_stage
 	  > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 endef
 
-.PHONY: floorplan pdn place cts picture check-floorplan check-floorplan-cases
+.PHONY: floorplan pdn place cts route picture check-floorplan check-floorplan-cases
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
 
 # outline, macros, keep-outs, pins and the scan swap
 $(LAYOUT_DIR)/floorplan.inputs: FORCE
@@ -62,6 +64,15 @@ $(LAYOUT_DIR)/cts.inputs: $(LAYOUT_DIR)/place.odb FORCE
 $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.inputs
 	$(call run_stage,cts)
 	@cat $(LAYOUT_DIR)/cts_summary.txt
+
+# global and detailed routes with antenna repair
+$(LAYOUT_DIR)/route.inputs: $(LAYOUT_DIR)/cts.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/cts.odb flow/settings.tcl flow/route.tcl \
+	  $(SDC_FUNC) $(PLATFORM_VIEWS) $(PLATFORM_TIMING),)
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.inputs
+	$(call run_stage,route,$(ROUTE_THREADS))
+	@cat $(LAYOUT_DIR)/route_summary.txt
 
 picture: $(PLACED_DEF)
 	@mkdir -p $(dir $(PICTURE))

@@ -16,6 +16,7 @@ set corners {slow fast}
 set corner_libs(slow) $platform(slow_lib_files)
 set corner_libs(fast) $platform(fast_lib_files)
 set rc_script $platform(setrc_file)
+set rcx_rules $platform(rcx_rules)
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # outline
@@ -55,7 +56,10 @@ set channel_height 80.0
 set back_gap 2.0
 set macro_halo_x 10.0
 set macro_halo_y 4.0
-set mouth_depth 30.0
+# the soft blockage spans the whole channel: logic that global placement left
+# in a channel reached the next channel through the die margin and overflowed
+# the mouths, and the buffers of later stages still go into the channels
+set mouth_depth 416.64
 
 # pins
 set north_pin_layer Metal4
@@ -121,4 +125,9 @@ set clock_layers Metal2-TopMetal1
 set bottom_layer Metal1
 set top_layer TopMetal1
 set forbidden_layers {TopMetal2}
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# metal2 and metal3 keep a smaller pin-access reserve than usual, because the
+# channel mouths and the strip beside the raw column overflowed with it, and
+# the upper layers keep none, since no cell has a pin on them
+set layer_adjustment {Metal2 0.35 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
