@@ -1,7 +1,9 @@
 LAYOUT_DIR ?= $(BUILD)/layout
 PLACED_DEF := $(LAYOUT_DIR)/placed.def
 LAST_NETLIST := $(LAYOUT_DIR)/placed.v
-LAYOUT_OUTPUTS := $(LAYOUT_DIR)/floorplan.def $(PLACED_DEF) $(LAST_NETLIST)
+FINAL_DEF := $(LAYOUT_DIR)/$(DESIGN)_final.def
+FINAL_GDS := $(LAYOUT_DIR)/$(DESIGN).gds
+LAYOUT_OUTPUTS := $(LAYOUT_DIR)/floorplan.def $(PLACED_DEF) $(LAST_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 OPENROAD_EXE ?= openroad
 STAGE_THREADS := 4
 ROUTE_THREADS := 8
@@ -21,13 +23,14 @@ define run_stage
 	  > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 endef
 
-.PHONY: floorplan pdn place cts route picture check-floorplan check-floorplan-cases
+.PHONY: floorplan pdn place cts route finish picture check-floorplan check-floorplan-cases
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+finish: $(LAYOUT_DIR)/finish.odb
 
 # outline, macros, keep-outs, pins and the scan swap
 $(LAYOUT_DIR)/floorplan.inputs: FORCE
@@ -74,6 +77,17 @@ $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.inputs
 	$(call run_stage,route,$(ROUTE_THREADS))
 	@cat $(LAYOUT_DIR)/route_summary.txt
 
+# fill, the final database and def, and the gds
+$(LAYOUT_DIR)/finish.inputs: $(LAYOUT_DIR)/route.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/route.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py \
+	  $(PLATFORM_VIEWS) $(GDS_FILES) $(GDS_LAYER_MAP),)
+
+$(LAYOUT_DIR)/finish.odb: $(LAYOUT_DIR)/finish.inputs
+	$(call run_stage,finish)
+	@tail -1 $(LAYOUT_DIR)/finish.log
+
+$(FINAL_DEF) $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb
+
 picture: $(PLACED_DEF)
 	@mkdir -p $(dir $(PICTURE))
 	$(LAYOUT_ENV) PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
@@ -97,3 +111,19 @@ check-floorplan-cases:
 	    echo "$$case: not caught"; tail -5 $(LAYOUT_DIR)/check_case.log; exit 1; \
 	  fi; \
 	done
+
+# the kit's TM2.bR on the gds, where no TopMetal2 may be drawn at all
+.PHONY: check-tm2 check-tm2-cases
+check-tm2: $(FINAL_GDS)
+	python3 scripts/check_tm2_spacing.py $(FINAL_GDS) --top $(DESIGN)
+
+# the bad case holds one wide line too near a narrow one, and three pairs that
+# keep the rule by space, run length or width
+check-tm2-cases:
+	@mkdir -p $(LAYOUT_DIR); \
+	python3 scripts/check_tm2_spacing.py tests/cases/tm2_wide_line_spacing.txt > $(LAYOUT_DIR)/check_tm2_case.log; \
+	if grep -qx 'TM2.bR violations 1' $(LAYOUT_DIR)/check_tm2_case.log; then \
+	  echo "tests/cases/tm2_wide_line_spacing.txt: caught"; \
+	else \
+	  echo "tests/cases/tm2_wide_line_spacing.txt: not caught"; cat $(LAYOUT_DIR)/check_tm2_case.log; exit 1; \
+	fi

@@ -17,6 +17,8 @@ set corner_libs(slow) $platform(slow_lib_files)
 set corner_libs(fast) $platform(fast_lib_files)
 set rc_script $platform(setrc_file)
 set rcx_rules $platform(rcx_rules)
+set gds_files $platform(gds_files)
+set gds_layer_map $platform(gds_layer_map)
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # outline
@@ -131,3 +133,6 @@ set forbidden_layers {TopMetal2}
 set layer_adjustment {Metal2 0.35 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+
+# finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
