@@ -136,3 +136,8 @@ set antenna_margin 10
 
 # finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# hand-off views
+set view_libs(slow) $platform(slow_lib_files)
+set view_libs(typ) $platform(typ_lib_files)
+set view_libs(fast) $platform(fast_lib_files)
