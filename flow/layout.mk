@@ -128,6 +128,14 @@ check-floorplan-cases:
 	  fi; \
 	done
 
+# utilization, and clock skew and insertion delay at registers and macros for
+# each clock and corner, on the final layout
+.PHONY: report-clocks
+report-clocks: $(LAYOUT_DIR)/finish.odb
+	$(LAYOUT_ENV) $(OPENROAD_EXE) -no_init -no_splash -threads $(STAGE_THREADS) -exit scripts/report_clocks.tcl \
+	  > $(LAYOUT_DIR)/report_clocks.log 2>&1 || { tail -30 $(LAYOUT_DIR)/report_clocks.log; exit 1; }
+	@cat $(LAYOUT_DIR)/clocks.rpt
+
 # the kit's TM2.bR on the gds, where no TopMetal2 may be drawn at all
 .PHONY: check-tm2 check-tm2-cases
 check-tm2: $(FINAL_GDS)
