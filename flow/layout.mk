@@ -8,6 +8,7 @@ OPENROAD_EXE ?= openroad
 STAGE_THREADS := 4
 ROUTE_THREADS := 8
 PICTURE := doc/images/placement.png
+LAYOUT_PICTURE := doc/images/layout.png
 
 LAYOUT_ENV := LAYOUT_NETLIST=$(NETLIST) LAYOUT_SDC='$(SDC_FUNC)' LAYOUT_DIR=$(LAYOUT_DIR) \
   LAYOUT_THREADS=$(STAGE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -109,6 +110,14 @@ picture: $(PLACED_DEF)
 	$(LAYOUT_ENV) PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -30 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@ls -l $(PICTURE)
+
+# the final layout from its gds, every layer in the kit's colours
+.PHONY: layout-picture
+layout-picture: $(FINAL_GDS)
+	@mkdir -p $(dir $(LAYOUT_PICTURE))
+	klayout -zz -rd gds_file=$(FINAL_GDS) -rd layer_props=$(KLAYOUT_LAYER_FILE) -rd png_file=$(LAYOUT_PICTURE) \
+	  -rd width=600 -r flow/layout_picture.py
+	@ls -l $(LAYOUT_PICTURE)
 
 # the placed design against the floorplan and scan targets
 CHECK_FLOORPLAN = $(LAYOUT_ENV) $(OPENROAD_EXE) -no_init -no_splash -threads $(STAGE_THREADS) -exit \
