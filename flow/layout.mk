@@ -24,7 +24,7 @@ define run_stage
 	  > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 endef
 
-.PHONY: floorplan pdn place cts route finish views picture check-floorplan check-floorplan-cases
+.PHONY: floorplan pdn place cts route finish views eco picture check-floorplan check-floorplan-cases
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
@@ -88,6 +88,15 @@ $(LAYOUT_DIR)/finish.odb: $(LAYOUT_DIR)/finish.inputs
 	@tail -1 $(LAYOUT_DIR)/finish.log
 
 $(FINAL_DEF) $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb
+
+# timing eco on the finished layout, against sign-off's parasitics if
+# ECO_SPEF_DIR names them; the result stands beside the flow's in eco/
+ECO_SPEF_DIR ?=
+eco: $(FINAL_GDS)
+	@mkdir -p $(LAYOUT_DIR)/eco
+	$(LAYOUT_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD_EXE) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+	  flow/eco.tcl > $(LAYOUT_DIR)/eco/eco.log 2>&1 || { tail -30 $(LAYOUT_DIR)/eco/eco.log; exit 1; }
+	@cat $(LAYOUT_DIR)/eco/eco_summary.txt
 
 # hand-off views, each corner's timing in a session of its own; the slow
 # corner's session also writes the abstract, netlist, constraints and gds

@@ -137,6 +137,10 @@ set antenna_margin 10
 # finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# timing eco on the finished layout
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
+
 # hand-off views
 set view_libs(slow) $platform(slow_lib_files)
 set view_libs(typ) $platform(typ_lib_files)

@@ -1,0 +1,117 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set_thread_count $thread_count
+
+set eco_dir $layout_dir/eco
+file mkdir $eco_dir
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $layout_dir/finish.odb
+
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+# the test pins stay free as in the earlier stages, so that shift paths are
+# repaired too; their paths into reg_clk flops are false for the same reason
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# the sign-off run's parasitics where given, so that the repair sees the
+# slacks that sign-off reported, else the flow's own extraction
+proc read_parasitics {} {
+  global corners
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach corner $corners {
+      set files [glob -nocomplain $::env(ECO_SPEF_DIR)/*$corner*.spef]
+      if {[llength $files] != 1} {
+        error "expected one spef for $corner in $::env(ECO_SPEF_DIR), found [llength $files]"
+      }
+      read_spef -corner $corner [lindex $files 0]
+    }
+    return "sign-off spef"
+  }
+  extract_parasitics -for_timing -ext_model_file $::rcx_rules
+  return "own extraction"
+}
+
+proc corner_slack {corner delay} {
+  set slacks [lmap path_end [find_timing_paths -path_delay $delay -corner $corner] {
+    sta::time_sta_ui [$path_end slack]
+  }]
+  return [expr {$slacks eq {} ? 0.0 : [tcl::mathfunc::min {*}$slacks]}]
+}
+
+proc slack_line {} {
+  set line ""
+  foreach corner $::corners {
+    append line [format "%s setup %.3f hold %.3f ns, " $corner \
+      [corner_slack $corner max] [corner_slack $corner min]]
+  }
+  return [string trimright $line ", "]
+}
+
+set summary [open $eco_dir/eco_summary.txt w]
+puts $summary "parasitics: [read_parasitics]"
+set before [slack_line]
+puts $summary "before: $before"
+
+set setup_missed [expr {[sta::worst_slack -max] < $eco_setup_margin}]
+set hold_missed [expr {[sta::worst_slack -min] < $eco_hold_margin}]
+set changed 0
+if {$setup_missed || $hold_missed} {
+  set changed 1
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_missed} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$hold_missed} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  detailed_placement
+  global_route -end_incremental
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  file delete $eco_dir/eco_drc.rpt
+  detailed_route -output_drc $eco_dir/eco_drc.rpt -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
+puts $summary "changed: [expr {$changed ? "yes" : "no, nothing missed the margins"}]"
+
+write_db $eco_dir/eco.odb
+write_def $eco_dir/${top}_final.def
+set antenna_nets [check_antennas -report_file $eco_dir/eco_antennas.rpt]
+
+# after the edits the given spef no longer fits, so the result is judged on the
+# flow's own extraction
+if {$changed} {
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  puts $summary "after, own extraction: [slack_line]"
+}
+set drc_count 0
+if {[file exists $eco_dir/eco_drc.rpt]} {
+  set channel [open $eco_dir/eco_drc.rpt]
+  set drc_count [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+puts $summary "router violations $drc_count, nets over the antenna ratio $antenna_nets"
+close $summary
+
+exec klayout -zz -rd def_file=$eco_dir/${top}_final.def -rd gds_file=$eco_dir/$top.gds -rd top=$top \
+  -rd lef_files=[join [concat $tech_lef $cell_lef $macro_lefs] ,] -rd cell_gds=[join $gds_files ,] \
+  -rd layer_map=$gds_layer_map -r $flow_dir/merge_gds.py 2>@1
