@@ -1,4 +1,4 @@
-include = "signoff/aloe_dms.limits.toml"
+include = ["signoff/aloe_dms.limits.toml", "signoff/aloe_dms.power.toml"]
 design = "design.json"
 
 [files]
