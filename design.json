@@ -36,7 +36,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=frames",
+      "+test=settings_race",
+      "+test=stalls,ready_toggle",
+      "+test=flush_stall,map_out_stall",
+      "+test=gaps",
+      "+test=vectors_edges,vectors_odd",
+      "+test=association,late_streams",
+      "+test=width_change,framing",
+      "+test=reset_mid_frame",
+      "+test=resets",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/aloe_dms_model.sv",

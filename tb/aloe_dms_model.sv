@@ -297,8 +297,8 @@ package aloe_dms_model_pkg;
         end
         left = code[y * set.width + x];
       end
-      map_miss_row[y] = set.map_en && map_used && row_missed;
-      vector_miss_row[y] = vectors_used && !vector_ok[y * vector_rows(set.height) + y / 16];
+      map_miss_row[y] = set.map_en && (!map_used || row_missed);
+      vector_miss_row[y] = set.map_en && (!vectors_used || !vector_ok[y * vector_rows(set.height) + y / 16]);
     endfunction
 
     function int green_value(int x, int y);
