@@ -21,29 +21,32 @@ Worst slack                                     -0.57 ns      -0.24 ns
 Library hold time at ``A_DIN``                  0.81 ns       0.32 ns
 ==============================================  ============  ============
 
-The lead that the tree gives pays the hold at both corners with the hold
-margin of 0.1 ns and adds the same to the read paths, while the SRAM inputs,
-which had 4.9 ns of setup slack, keep over 3 ns.
+The lead that the tree gives pays the hold at both corners with more than the
+hold margin of 0.1 ns, so no hold buffer goes onto an SRAM input, and adds the
+same to the read paths, while the SRAM inputs, which had 4.9 ns of setup
+slack, keep 2.9 ns.
 
-Figures at the end of the stage, estimated wires, slow corner unless named:
+Figures at the end of the stage, estimated wires, slow corner unless named.
+The first column is the run above. The second is the same stage in the
+committed flow, after the channel change that the record "Channel congestion
+at global route" describes:
 
-==========================================  ==================  ===================
-Item                                        Soft blockage 30 um  Whole channel
-==========================================  ==================  ===================
-Register arrival, mean (slow, fast)         2.59, 1.16 ns       2.09, 0.98 ns
-SRAM lead over the registers (slow, fast)   1.19, 0.46 ns       0.71, 0.28 ns
-Setup worst slack                           +0.612 ns           +0.764 ns
-Hold worst slack (slow, fast)               +0.306, +0.100 ns   +0.213, +0.100 ns
-SRAM reads, setup                           +1.376 ns           +0.764 ns
-SRAM inputs, setup                          +3.405 ns           +3.391 ns
-SRAM inputs, hold (slow, fast)              +0.45, +0.14 ns     +0.21, +0.10 ns
-Hold buffers                                1,196               2,124
-==========================================  ==================  ===================
+==========================================  ===================  ===================
+Item                                        Blockage at mouth    Whole channel
+==========================================  ===================  ===================
+Register arrival, mean (slow, fast)         2.59, 1.16 ns        2.93, 1.28 ns
+SRAM lead over the registers (slow, fast)   1.19, 0.46 ns        1.56, 0.59 ns
+Setup worst slack                           +0.612 ns            +0.870 ns
+Hold worst slack (slow, fast)               +0.306, +0.100 ns    +0.295, +0.099 ns
+SRAM reads, setup                           +1.376 ns            +1.288 ns
+SRAM inputs, setup                          +3.405 ns            +2.864 ns
+SRAM inputs, hold (slow, fast)              +0.45, +0.14 ns      +0.88, +0.29 ns
+Clock network cells                         2,505                3,340
+Hold buffers                                1,196                966
+==========================================  ===================  ===================
 
-The second column is the same stage after the channel change that the record
-"Channel congestion at global route" describes. On the extracted wires of the
-final layout the lead is 1.46 ns at slow and 0.59 ns at fast, as the record
-"First routed GDS" gives.
+On the extracted wires of the final layout the lead is 1.46 ns at slow and
+0.59 ns at fast, as the record "First routed GDS" gives.
 
 The plan asks for a lead of about 0.4 ns. The lead came out larger, and is
 kept, because it costs only SRAM input setup slack, of which there is plenty,

@@ -50,12 +50,12 @@ Global route after the clock tree          Before        After
 =========================================  ============  ============
 Gcell edges over capacity                  300           0
 Tracks over                                364           0
-Setup worst slack, estimated (slow)        +0.612 ns     +0.764 ns
-Hold buffers at the clock tree stage       1,196         2,124
-Mean distance, SRAM output to its load     23 um         104 um
+Setup worst slack at the tree, estimated    +0.612 ns     +0.870 ns
+Hold buffers at the clock tree stage       1,196         966
+Mean distance, SRAM output to its load     23 um         111 um
 =========================================  ============  ============
 
-With the channels empty, 204 of the 480 SRAM read-data loads sit outside the
+With the channels empty, 210 of the 480 SRAM read-data loads sit outside the
 channels, and the read paths still gain from the SRAM lead.
 
 Routing
@@ -65,5 +65,5 @@ The routing stage (commit ``1a6d875``) repairs timing on the global routes,
 routes again and stops if any edge is over capacity, repairs antennas and
 routes in detail. The second global route once reported a marker of the first
 one, so the stage now counts each route's own markers. Detailed routing took
-7 s on 8 threads and ended with no violation; antenna repair found 181 nets
-on the global routes and none after the detailed route.
+7 s on 8 threads and ended with no violation. Antenna repair found 60 nets
+on the global routes, and none were left after the detailed route.
