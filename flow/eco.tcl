@@ -31,9 +31,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # the sign-off run's parasitics where given, so that the repair sees the
-# slacks that sign-off reported, else the flow's own extraction
+# slacks that sign-off reported, else those that the routing stage extracted;
+# an extraction here would drop the router's patches from the database
 proc read_parasitics {} {
-  global corners
+  global corners layout_dir
   if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     foreach corner $corners {
       set files [glob -nocomplain $::env(ECO_SPEF_DIR)/*$corner*.spef]
@@ -44,8 +45,8 @@ proc read_parasitics {} {
     }
     return "sign-off spef"
   }
-  extract_parasitics -for_timing -ext_model_file $::rcx_rules
-  return "own extraction"
+  read_spef $layout_dir/route.spef
+  return "routing stage's extraction"
 }
 
 proc corner_slack {corner delay} {
@@ -100,7 +101,9 @@ set antenna_nets [check_antennas -report_file $eco_dir/eco_antennas.rpt]
 # after the edits the given spef no longer fits, so the result is judged on the
 # flow's own extraction
 if {$changed} {
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $eco_dir/eco.spef
+  read_spef $eco_dir/eco.spef
   puts $summary "after, own extraction: [slack_line]"
 }
 set drc_count 0

@@ -76,7 +76,9 @@ set antenna_nets [check_antennas -report_file $layout_dir/route_antennas.rpt]
 write_db $layout_dir/route.odb
 
 # figures of the stage, on extracted wires
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $layout_dir/route.spef
+read_spef $layout_dir/route.spef
 set drc_count 0
 if {[file exists $layout_dir/route_drc.rpt]} {
   set channel [open $layout_dir/route_drc.rpt]

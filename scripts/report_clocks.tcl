@@ -24,7 +24,9 @@ foreach sdc $sdc_files {
   read_sdc $sdc
 }
 source $rc_script
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $layout_dir/final.spef
+read_spef $layout_dir/final.spef
 
 # utilization as the plan defines it: standard cells, fill left out, over the
 # core less the macros
