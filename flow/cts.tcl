@@ -71,6 +71,7 @@ foreach iterm $sram_pins {
   $iterm connect $root_net
 }
 
+# pair the pins that face each other across a channel
 set unpaired $sram_pins
 set channel_buffers {}
 while {$unpaired ne {}} {
@@ -103,6 +104,7 @@ while {$unpaired ne {}} {
 }
 puts "sram clock: [llength $channel_buffers] channel buffers for [llength $sram_pins] macros"
 
+# the branch's own tree, from a root buffer on the root net to the channels
 set branch_root [insert_buffer -buffer_cell $cts_root_buffer \
   -load_pins [lmap buffer $channel_buffers {get_pins [get_full_name $buffer]/A}] \
   -buffer_name sram_clock_root -net_name sram_clock]

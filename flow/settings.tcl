@@ -119,6 +119,8 @@ set cts_buffer_distance 300.0
 set cts_root_buffer sg13g2_buf_16
 set sram_channel_buffer sg13g2_buf_4
 set setup_margin 0.0
+# hold is repaired to 0.1 ns on estimated wires, which read hold more kindly
+# than extraction does
 set hold_margin 0.1
 
 # routing layers
