@@ -11,7 +11,7 @@ failed=0
 while read -r plusargs; do
   name=$(echo "$plusargs" | sed -e 's/+//g' -e 's/ /,/g')
   log="$log_dir/$name.log"
-  poppy sim $BENCH_SOURCES --top "$BENCH_TOP" --seed 1 --threads "$THREADS" $plusargs "+period_ns=$PIX_PERIOD" > "$log" 2>&1
+  poppy sim $BENCH_SOURCES --top "$BENCH_TOP" --seed 1 --threads "$THREADS" -nospecify $plusargs "+period_ns=$PIX_PERIOD" > "$log" 2>&1
   status=$?
   if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
     echo "$name: BENCH PASS"
