@@ -19,7 +19,7 @@ BENCH_TOP := $(call design_json,design["bench"]["top"])
 BENCH_FILES := $(call design_json," ".join(design["bench"]["files"]))
 BENCH_CELLS := $(wildcard tb/cells/*.v)
 
-.PHONY: all platform synth eqcheck bench early directions check-macros test signoff-bench clean FORCE
+.PHONY: all platform synth eqcheck bench early directions check-macros test signoff-bench signoff-layout clean FORCE
 all: synth
 
 include tools/tools.mk
@@ -59,6 +59,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 include flow/layout.mk
 LAST_NETLIST ?= $(NETLIST)
 PLACED_DEF ?= $(BUILD)/layout/placed.def
+FINAL_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 include tests/netlist.mk
 
 # cell counts at each accepted DIRECTIONS value
@@ -75,7 +76,7 @@ directions:
 	done
 
 # equivalence of the last netlist with the rtl
-EQUIVALENCE_NETLIST ?= $(LAST_NETLIST)
+EQUIVALENCE_NETLIST ?= $(lastword $(NETLIST) $(wildcard $(LAST_NETLIST) $(FINAL_NETLIST)))
 EQUIVALENCE_HINTS ?= $(SYNTH_DIR)/hints
 EQUIVALENCE_DIR := $(BUILD)/eqcheck
 EQUIVALENCE_BUDGET := 1800
@@ -103,11 +104,12 @@ early:
 
 # the withdrawn SRAM shape in any netlist, DEF or GDS that the flow has written
 check-macros:
-	scripts/check_no_withdrawn_macro $(sort $(wildcard $(NETLIST) $(LAST_NETLIST) $(PLACED_DEF) $(LAYOUT_OUTPUTS)))
+	scripts/check_no_withdrawn_macro $(sort $(wildcard $(NETLIST) $(LAST_NETLIST) $(FINAL_NETLIST) $(PLACED_DEF) $(LAYOUT_OUTPUTS)))
 
 # continuous integration
-LAYOUT_TEST_TARGET ?= place
-TEST_STEPS := signoff-bench synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros
+LAYOUT_TEST_TARGET ?= views
+SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
+TEST_STEPS := signoff-bench synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros signoff-layout
 test:
 	@failed=""; \
 	for step in $(TEST_STEPS); do \
@@ -119,6 +121,10 @@ test:
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# illegal macros, unconnected supplies, unrouted nets and negative slack in the routed layout
+signoff-layout:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/directions $(BUILD)/eqcheck $(BUILD)/bench $(BUILD)/stamps $(PLATFORM_DIR)
