@@ -213,10 +213,11 @@ module aloe_dms_model_check;
     expect_int("80 wide inside", int'(model.map_out[1][15:0]), 'h5555);
     expect_int("80 wide outside", int'(model.map_out[1][63:16] == 0), 1);
 
+    $display("%0d model checks failed", failures);
     if (failures == 0)
-      $display("MODEL PASS");
+      $display("BENCH PASS");
     else
-      $display("MODEL FAIL with %0d errors", failures);
+      $display("BENCH FAIL");
     $finish;
   end
 
