@@ -137,8 +137,9 @@ module aloe_dms_tb;
 
   logic pix_clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic pix_rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic pix_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  bit powered = 0;
 
   logic raw_valid = 1'b0;
   logic raw_ready;
@@ -961,12 +962,12 @@ module aloe_dms_tb;
       if (!pix_in_reset) pixel_reset_seen();
       pix_in_reset = 1;
       pix_since_release = 0;
-    end else if (pix_in_reset && pix_since_release == 0) begin
+    end else if (pix_in_reset && powered && pix_since_release == 0) begin
       pix_in_reset = 0;
     end
 
     // nothing moves while the domain is in reset
-    if (!pix_rst_n || pix_since_release < 2) begin
+    if (powered && (!pix_rst_n || pix_since_release < 2)) begin
       if (raw_ready === 1'b1 || mv_ready === 1'b1 || map_in_ready === 1'b1 || rgb_valid === 1'b1 ||
           map_out_valid === 1'b1)
         fail($sformatf("port active in pixel reset: raw_ready %b mv_ready %b map_in_ready %b rgb_valid %b map_out_valid %b",
@@ -974,7 +975,7 @@ module aloe_dms_tb;
     end
     if (pix_rst_n) pix_since_release++;
 
-    if (pix_rst_n && !$isunknown({raw_ready, mv_ready, map_in_ready, rgb_valid, map_out_valid})) begin
+    if (powered && pix_rst_n && !$isunknown({raw_ready, mv_ready, map_in_ready, rgb_valid, map_out_valid})) begin
       raw_fire = raw_valid && raw_ready;
       map_fire = map_in_valid && map_in_ready;
       vector_fire = mv_valid && mv_ready;
@@ -1027,7 +1028,7 @@ module aloe_dms_tb;
         fail("map_out_valid fell before its word moved");
         map_out_pending = 0;
       end
-    end else if (pix_rst_n) begin
+    end else if (powered && pix_rst_n) begin
       fail("unknown value on a valid or ready output");
     end
     if (!pix_rst_n) begin
@@ -1084,7 +1085,9 @@ module aloe_dms_tb;
   int reg_request_start = 0;
 
   always @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (!powered) begin
+      reg_since_release = 0;
+    end else if (!reg_rst_n) begin
       if (reg_ack === 1'b1) fail("reg_ack in register reset");
       reg_since_release = 0;
       reg_request_cycles = 0;
@@ -1540,8 +1543,13 @@ module aloe_dms_tb;
       reg_check(8'(address));
   endtask
 
+  // the resets fall once the clocks run, so that two-state simulators see an edge on them
   task automatic power_up();
     bit [31:0] id;
+    #(60.0 + $urandom_range(20));
+    powered = 1;
+    pix_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     #(200.0 + $urandom_range(20));
     reg_rst_n = 1'b1;
     #(3.0 + $urandom_range(30));
