@@ -19,7 +19,8 @@ BENCH_TOP := $(call design_json,design["bench"]["top"])
 BENCH_FILES := $(call design_json," ".join(design["bench"]["files"]))
 BENCH_CELLS := $(wildcard tb/cells/*.v)
 
-.PHONY: all platform synth eqcheck bench early directions check-macros test signoff-bench signoff-layout clean FORCE
+.PHONY: all platform synth eqcheck bench early directions check-macros test signoff-bench signoff-layout signoff signoff-all \
+  clean FORCE
 all: synth
 
 include tools/tools.mk
@@ -106,18 +107,23 @@ early:
 check-macros:
 	scripts/check_no_withdrawn_macro $(sort $(wildcard $(NETLIST) $(LAST_NETLIST) $(FINAL_NETLIST) $(PLACED_DEF) $(LAYOUT_OUTPUTS)))
 
-# continuous integration
-LAYOUT_TEST_TARGET ?= views
-SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
-TEST_STEPS := signoff-bench synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros signoff-layout
-test:
+# each step in turn, then every one that failed
+define run_steps
 	@failed=""; \
-	for step in $(TEST_STEPS); do \
+	for step in $(1); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "all steps passed"
+endef
+
+# continuous integration
+LAYOUT_TEST_TARGET ?= views
+SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
+TEST_STEPS := signoff-bench synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros signoff-layout
+test:
+	$(call run_steps,$(TEST_STEPS))
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -125,6 +131,14 @@ signoff-bench:
 # illegal macros, unconnected supplies, unrouted nets and negative slack in the routed layout
 signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS)
+
+# the whole sign-off run and the project's own checks beside it, on a full rebuild
+SIGNOFF_STEPS := views eqcheck signoff-all check-floorplan check-macros check-tm2 scan-sim xcheck
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+signoff-all:
+	signoff run $(SIGNOFF_CONFIG)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/directions $(BUILD)/eqcheck $(BUILD)/bench $(BUILD)/stamps $(PLATFORM_DIR)
