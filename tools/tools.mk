@@ -1,9 +1,5 @@
-# synthesis: gatesyn, place and route: laypnr, simulation: poppy, equivalence: eqcheck
-SYNTHESIS_TOOL := gatesyn
-PLACE_ROUTE_TOOL := laypnr
-SIMULATOR := poppy
-EQUIVALENCE_TOOL := eqcheck
-export OPENROAD_EXE := $(shell command -v $(PLACE_ROUTE_TOOL))
+# place and route, under OpenROAD's name for the flow's scripts
+export OPENROAD_EXE := $(shell command -v laypnr)
 
 define run_synthesis
 	mkdir -p $(SYNTH_DIR)
