@@ -137,8 +137,8 @@ module aloe_dms_tb;
 
   logic pix_clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic pix_rst_n = 1'b1;
-  logic reg_rst_n = 1'b1;
+  logic pix_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
   bit powered = 0;
 
   logic raw_valid = 1'b0;
@@ -1543,10 +1543,14 @@ module aloe_dms_tb;
       reg_check(8'(address));
   endtask
 
-  // the resets fall once the clocks run, so that two-state simulators see an edge on them
+  // The resets are pulsed twice, because a two-state simulator starts the reset synchronizers at 0
+  // and sees their outputs fall only on the second pulse.
   task automatic power_up();
     bit [31:0] id;
-    #(60.0 + $urandom_range(20));
+    #(200.0 + $urandom_range(20));
+    reg_rst_n = 1'b1;
+    pix_rst_n = 1'b1;
+    reg_wait(4);
     powered = 1;
     pix_rst_n = 1'b0;
     reg_rst_n = 1'b0;
