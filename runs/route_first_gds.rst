@@ -64,14 +64,31 @@ The GDS holds no TopMetal2 (``make check-tm2``), so TM2.bR has nothing to
 apply to. The check was seen to fail on its bad case, one 6 um line 4 um from
 a narrow one over 60 um.
 
+Power and IR drop
+-----------------
+
+A second whole sign-off run on the same layout (the final DEF unchanged,
+commit ``e0dfe61``), after the testbench and the IR feed points had been
+committed, measured power and the static drop with the workload's activity:
+
+=====================================  ==========
+Item                                   Sign-off
+=====================================  ==========
+Power, typical corner                  75.9 mW
+Of it, clock network                   15.6 mW
+Of it, the 15 macros                   14.0 mW
+Static IR drop, worst rail             0.61 mV (0.05%)
+=====================================  ==========
+
 Not checked
 -----------
 
-Power, static IR drop and the gate-level simulation did not run to a result,
-because the workload run of the testbench failed on the RTL, on the
-synthesized netlist and on the final netlist alike, in the working tree of
-that moment. The IR drop of the final layout is therefore unmeasured. Density
-was not checked, and the SRAM macros are black boxes to DRC and LVS. The ECO
-stage (``make eco``) was run only on a copy of the finished layout with raised
-margins, to show that it places, routes (no violation) and fills in 20 s,
-since the layout leaves nothing for it to repair.
+The first run could not measure power and IR drop, because the workload run
+of the testbench then failed on the RTL and both netlists alike. In the
+second run, three of the twelve testbench runs still fail on the RTL and on
+both netlists in the same way, so the gate-level simulation is open for
+reasons outside the layout. Density was not checked, and the SRAM macros are
+black boxes to DRC and LVS. The ECO stage (``make eco``) was run only on a
+copy of the finished layout with raised margins, to show that it places,
+routes (no violation) and fills in 20 s, since the layout leaves nothing for
+it to repair.
