@@ -29,8 +29,8 @@ Plan review
      - ``mv_sof``, ``map_in_sof`` and ``map_out_sof``. A receiver
        resynchronizes at the next flagged word, and a ``map_out`` overflow
        drops the rest of the frame.
-     - runs ``test=reset_mid_frame``, ``test=map_out_stall``,
-       ``test=width_change``
+     - runs ``test=reset_mid_frame``, ``test=flush_stall,map_out_stall``,
+       ``test=width_change,framing``
    * - R2
      - Toggle-qualified crossings made or lost events on a one-sided reset.
        With the pixel domain held in reset while four settings are written,
@@ -54,14 +54,14 @@ Plan review
      - medium
      - The previous position is clamped to the frame after the vertical
        clamp, in the RTL and the model alike.
-     - run ``test=vectors_edges``
+     - run ``test=vectors_edges,vectors_odd``
    * - R5
      - A credit for every raw beat closed ``raw_ready`` 32 beats into the first
        frame for good, and flush rows overflowed the output queue.
      - medium
      - A credit is spent for each beat that will produce an RGB beat and
        returned when it leaves. Flush beats wait for credit too.
-     - runs ``test=stalls``, ``test=flush_stall``
+     - runs ``test=stalls,ready_toggle``, ``test=flush_stall,map_out_stall``
    * - R6
      - With a one-cycle gap in ``raw_valid``, a direction-code word came back
        on an even beat, when its pair had to read.
@@ -75,7 +75,7 @@ Plan review
      - medium
      - The two MAP macros take separate addresses, 8 codes each, so two
        adjacent halves come in one read.
-     - run ``test=vectors_odd``
+     - run ``test=vectors_edges,vectors_odd``
    * - R8
      - The first outline gave 65.8% or 55.5% utilization by the two usual
        definitions, neither of them 62%.
@@ -122,7 +122,7 @@ Second review of the plan
      - high
      - ``rgb_ready`` and ``map_out_ready`` control their output registers'
        load directly, within the port budgets.
-     - run ``test=ready_toggle``
+     - run ``test=stalls,ready_toggle``
    * - S2
      - A second settings write can change the bus while the pixel domain
        copies it at the start of a frame, giving a mixture of old and new
@@ -140,7 +140,7 @@ Second review of the plan
        raw frame that starts after its first word, and a newer frame replaces
        one still waiting. A DMA that starts late has its map used one frame
        later, which the port shows.
-     - run ``test=association``
+     - run ``test=association,late_streams``
    * - S4
      - A reset of the sending domain alone cleared an event toggle that the
        receiver then read as a new error, depending on the parity of earlier
@@ -157,14 +157,14 @@ Second review of the plan
      - The input frames by its counters, so every accepted beat of a frame
        produces its RGB beat and frames are always whole. Flags that disagree
        are counted and otherwise ignored.
-     - run ``test=framing``
+     - run ``test=width_change,framing``
    * - S6
      - "Not arrived when needed" had no cut-off, so late map rows gave
        outputs that depended on an internal read cycle.
      - medium
      - Availability is decided once a pixel row, for whole map rows and
        vector block rows, by the cycle of the row's first input beat.
-     - run ``test=late_streams``
+     - run ``test=association,late_streams``
 
 Review of the specification
 ---------------------------
@@ -196,7 +196,7 @@ by a reviewer who had only the requirements and the specification.
      - Once a flush beat has waited, the rest of that frame's flush keeps its
        order and values and its timing is free. The timing rule applies again
        from the next frame.
-     - run ``test=flush_stall``
+     - run ``test=flush_stall,map_out_stall``
    * - V3
      - After a pixel reset with an odd number of earlier transfers, the pixel
        side saw the register side's toggle as new and captured a word that a
@@ -234,7 +234,7 @@ by a reviewer who had only the requirements and the specification.
      - medium
      - The specification now settles each of these, and defines MISSES for
        frames without a map or vectors.
-     - run ``test=association``
+     - run ``test=association,late_streams``
    * - V8
      - A lost raw beat makes the engine take the next frame's first beat as
        the last beat of the current frame and discard the next frame.
@@ -242,7 +242,7 @@ by a reviewer who had only the requirements and the specification.
      - Not changed. Frames are never cut short, so the credits and the RGB
        consumer always see whole frames, and the engine is back in step within
        two source frames. The specification says so.
-     - run ``test=framing``
+     - run ``test=width_change,framing``
    * - V9
      - Which frame a write lands in was bounded only as "about 12 cycles".
      - medium
@@ -256,7 +256,7 @@ by a reviewer who had only the requirements and the specification.
      - medium
      - Left free. The testbench checks that the sent words are a prefix and
        that the frame is counted once.
-     - run ``test=map_out_stall``
+     - run ``test=flush_stall,map_out_stall``
    * - V11
      - Counter copies kept stale values during a long pixel reset, and had no
        renewal bound after a register reset.
@@ -269,7 +269,7 @@ by a reviewer who had only the requirements and the specification.
      - low
      - Each is high whenever its slot or bank is free or the word is to be
        discarded.
-     - runs ``test=late_streams``, ``test=association``
+     - runs ``test=association,late_streams``, ``test=association,late_streams``
    * - V13
      - A request held high through a register reset could hang the bus.
      - low

@@ -122,8 +122,9 @@ Writes during a transfer are sent in a further transfer once it ends. Two
 writes that both reach the pixel domain before a frame starts take effect
 together at that frame. A write whose ``reg_ack`` comes at least 16 ``reg_clk``
 cycles before a frame's ``raw_sof`` beat is accepted takes effect at that frame.
-A later one takes effect at that frame or the next, which is free, and never in
-part. After a pixel reset, a frame whose ``raw_sof`` beat is accepted at least
+A write acknowledged after the ``raw_sof`` beat is accepted takes effect at the
+next frame. One in between takes effect at that frame or the next, which is
+free, and never in part. After a pixel reset, a frame whose ``raw_sof`` beat is accepted at least
 1 us after ``pix_rst_n`` rises runs on the current settings.
 
 Resets

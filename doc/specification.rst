@@ -178,7 +178,9 @@ Availability is decided once for each pixel row. Pixel row ``y`` is stabilized
 while input row ``y + 2`` enters (see `Timing at the ports`_), in the cycle
 ``a(y + 2, 0)`` defined there. A map row, or a vector block row, is present for
 pixel row ``y`` if its last word was accepted in a cycle before ``a(y + 2, 0)``
-and it belongs to the frame's associated map or vector frame. A map row that is
+and it belongs to the frame's associated map or vector frame. When the first
+beat of row ``y + 2`` was accepted right after the previous row's last beat and
+waited in the input queue, the cut-off moves two cycles later with it. A map row that is
 missing is missing for all pixels of that row that need it.
 
 Each raw frame is associated with at most one map frame and one vector frame:
