@@ -348,7 +348,10 @@ module aloe_input
 
   // credits, and ready for the next cycle
   assign credits_next = credits - 7'(slot_spend) + 7'(credit_return);
-  assign credits_free = credits - 7'(slot_spend) - 7'(queue_count_next);
+
+  // A beat may be taken at the port in this cycle while raw_ready is high, and it is seen
+  // only in the next one, so it is counted against the credits here.
+  assign credits_free = credits - 7'(slot_spend) - 7'(queue_count_next) - 7'(raw_ready);
 
   assign ready_next = (state_next == STATE_IDLE || state_next == STATE_FRAME) &&
                       !frame_ended_next &&
