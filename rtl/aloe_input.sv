@@ -167,6 +167,7 @@ module aloe_input
   logic [15:0]       period_next;
   logic signed [6:0] credits_next;
   logic signed [6:0] credits_free;
+  logic              last_pending;
   logic              ready_next;
 
   assign raw_pending = (queue_count != 2'd0) || port_taken;
@@ -350,12 +351,17 @@ module aloe_input
   assign credits_next = credits - 7'(slot_spend) + 7'(credit_return);
 
   // A beat may be taken at the port in this cycle while raw_ready is high, and it is seen
-  // only in the next one, so it is counted against the credits here.
+  // only in the next one. It is counted against the credits, and when it may be the frame's
+  // last beat raw_ready falls, so that no beat is taken in the cycle after the last one.
   assign credits_free = credits - 7'(slot_spend) - 7'(queue_count_next) - 7'(raw_ready);
+
+  assign last_pending = state == STATE_FRAME && row == row_last &&
+                        column + 11'(queue_count) + 11'(port_taken) == column_last;
 
   assign ready_next = (state_next == STATE_IDLE || state_next == STATE_FRAME) &&
                       !frame_ended_next &&
                       credits_free > 7'sd0 &&
+                      !(raw_ready && last_pending) &&
                       !(slot_raw && column == column_last) &&
                       !(state == STATE_FRAME && slot_valid && column == column_right);
 
