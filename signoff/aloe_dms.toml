@@ -52,7 +52,7 @@ reason = "handshake toggles, each into a two-stage synchronizer in the receiving
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.settings_hold", "u_registers.status_hold"]
-reason = "held words, loaded on the receiving side through a clock gate that the synchronized toggle opens"
+reason = "held words, loaded on the receiving side only when the synchronized toggle enables the load"
 
 [power]
 workload = "test=workload"
