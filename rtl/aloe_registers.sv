@@ -108,26 +108,18 @@ module aloe_registers #(
   assign settings_write  = control_write || geometry_write || threshold_write;
 
   // control register
-  logic       control_clk;
   logic       map_en;
   logic       left_en;
   logic       map_out_en;
   logic [1:0] bayer;
 
-  aloe_clock_gate u_control_gate (
-    .clk       (reg_clk),
-    .enable    (control_write),
-    .scan_en   (scan_en),
-    .gated_clk (control_clk)
-  );
-
-  always_ff @(posedge control_clk or negedge reg_rst_n) begin
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       map_en     <= SETTINGS_RESET.map_en;
       left_en    <= SETTINGS_RESET.left_en;
       map_out_en <= SETTINGS_RESET.map_out_en;
       bayer      <= SETTINGS_RESET.bayer;
-    end else begin
+    end else if (control_write) begin
       map_en     <= port_write_data[0];
       left_en    <= port_write_data[1];
       map_out_en <= port_write_data[2];
@@ -136,7 +128,6 @@ module aloe_registers #(
   end
 
   // geometry register
-  logic        geometry_clk;
   logic [11:2] width;
   logic [11:0] height;
   logic [11:0] width_rounded;
@@ -164,40 +155,25 @@ module aloe_registers #(
     end
   end
 
-  aloe_clock_gate u_geometry_gate (
-    .clk       (reg_clk),
-    .enable    (geometry_write),
-    .scan_en   (scan_en),
-    .gated_clk (geometry_clk)
-  );
-
-  always_ff @(posedge geometry_clk or negedge reg_rst_n) begin
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       width  <= SETTINGS_RESET.width[11:2];
       height <= SETTINGS_RESET.height;
-    end else begin
+    end else if (geometry_write) begin
       width  <= width_written;
       height <= height_written;
     end
   end
 
   // threshold register
-  logic        threshold_clk;
   logic [15:0] t_map;
   logic [15:0] t_left;
 
-  aloe_clock_gate u_threshold_gate (
-    .clk       (reg_clk),
-    .enable    (threshold_write),
-    .scan_en   (scan_en),
-    .gated_clk (threshold_clk)
-  );
-
-  always_ff @(posedge threshold_clk or negedge reg_rst_n) begin
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       t_map  <= SETTINGS_RESET.t_map;
       t_left <= SETTINGS_RESET.t_left;
-    end else begin
+    end else if (threshold_write) begin
       t_map  <= port_write_data[15:0];
       t_left <= port_write_data[31:16];
     end
@@ -218,23 +194,15 @@ module aloe_registers #(
 
   // status copies
   logic                   status_arrived;
-  logic                   status_copy_clk;
   logic [STATUS_BITS-1:0] status_hold;
   logic [STATUS_BITS-1:0] status_copy;
 
-  aloe_clock_gate u_status_copy_gate (
-    .clk       (reg_clk),
-    .enable    (status_arrived || !pix_reset_seen_n),
-    .scan_en   (scan_en),
-    .gated_clk (status_copy_clk)
-  );
-
-  always_ff @(posedge status_copy_clk or negedge reg_rst_n) begin
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       status_copy <= '0;
     end else if (!pix_reset_seen_n) begin
       status_copy <= '0;
-    end else begin
+    end else if (status_arrived) begin
       status_copy <= status_hold;
     end
   end
@@ -404,7 +372,6 @@ module aloe_registers #(
   logic settings_arrived;
   logic settings_taking;
   logic settings_taken;
-  logic pix_settings_clk;
 
   aloe_sync u_settings_request_sync (
     .clk   (pix_clk),
@@ -443,17 +410,10 @@ module aloe_registers #(
     end
   end
 
-  aloe_clock_gate u_pix_settings_gate (
-    .clk       (pix_clk),
-    .enable    (settings_taken),
-    .scan_en   (scan_en),
-    .gated_clk (pix_settings_clk)
-  );
-
-  always_ff @(posedge pix_settings_clk or negedge pix_rst_n) begin
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       pix_settings <= SETTINGS_RESET;
-    end else begin
+    end else if (settings_taken) begin
       pix_settings <= settings_hold;
     end
   end
@@ -472,20 +432,12 @@ module aloe_registers #(
   };
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic        counter_clk;
     logic [15:0] value;
 
-    aloe_clock_gate u_gate (
-      .clk       (pix_clk),
-      .enable    (count_event[index] && value != 16'hFFFF),
-      .scan_en   (scan_en),
-      .gated_clk (counter_clk)
-    );
-
-    always_ff @(posedge counter_clk or negedge pix_rst_n) begin
+    always_ff @(posedge pix_clk or negedge pix_rst_n) begin
       if (!pix_rst_n) begin
         value <= '0;
-      end else begin
+      end else if (count_event[index] && value != 16'hFFFF) begin
         value <= value + 16'd1;
       end
     end
