@@ -93,6 +93,7 @@ module aloe_green_buffer
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     aloe_sram_512x32 u_low (
       .clk        (clk),
+      .rst_n      (rst_n),
       .read       (macro_read),
       .write      (macro_write[p]),
       .address    (macro_address),
@@ -103,6 +104,7 @@ module aloe_green_buffer
 
     aloe_sram_512x32 u_high (
       .clk        (clk),
+      .rst_n      (rst_n),
       .read       (macro_read),
       .write      (macro_write[p]),
       .address    (macro_address),

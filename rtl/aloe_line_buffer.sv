@@ -173,6 +173,7 @@ module aloe_line_buffer
 
     aloe_sram_512x32 u_low (
       .clk        (clk),
+      .rst_n      (rst_n),
       .read       (macro_read),
       .write      (macro_write[p]),
       .address    (macro_address[p]),
@@ -183,6 +184,7 @@ module aloe_line_buffer
 
     aloe_sram_512x32 u_high (
       .clk        (clk),
+      .rst_n      (rst_n),
       .read       (macro_read),
       .write      (macro_write[p]),
       .address    (macro_address[p]),

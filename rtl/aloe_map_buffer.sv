@@ -512,6 +512,7 @@ module aloe_map_buffer
 
   aloe_sram_512x32 u_map_low (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read       (memory_read),
     .write      (memory_write),
     .address    (low_address),
@@ -522,6 +523,7 @@ module aloe_map_buffer
 
   aloe_sram_512x32 u_map_high (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read       (memory_read),
     .write      (memory_write),
     .address    (high_address),

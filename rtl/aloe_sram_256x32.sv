@@ -1,5 +1,6 @@
 module aloe_sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
@@ -29,8 +30,9 @@ module aloe_sram_256x32 (
     .A_BIST_BM   (32'd0)
   );
 
-  // the macro's write-through on a shared cycle is never used, and unknowns
-  // before reset are left to the four-state checks
-  assert property (@(posedge clk) !(read === 1'b1 && write === 1'b1));
+  // The macro's write-through on a shared cycle is never used. The check is made on the
+  // falling edge, because the first rising edge from a random start can still see the
+  // reset synchronizer released and the commands at random values.
+  assert property (@(negedge clk) disable iff (!rst_n) !(read === 1'b1 && write === 1'b1));
 
 endmodule

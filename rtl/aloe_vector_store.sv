@@ -459,6 +459,7 @@ module aloe_vector_store
 
   aloe_sram_256x32 u_vectors (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read       (memory_read),
     .write      (memory_write),
     .address    (memory_address),
