@@ -100,13 +100,14 @@ module aloe_code_queue (
     assign entry_match[i] = entry_live[i] && entry[i][26:16] == {probe_pair, probe_address};
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // checked on the falling edge, which a random start reaches only after the reset has acted
+  assert property (@(negedge clk) disable iff (!rst_n)
     !(push && !head_pop && count == 3'(DEPTH)));
 
   // codes of a row must be in the macros before the row three below reads them
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     !(probe_valid && (entry_match != '0 || (push && {push_pair, push_address} == {probe_pair, probe_address}))));
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_pop && !head_valid));
+  assert property (@(negedge clk) disable iff (!rst_n) !(head_pop && !head_valid));
 
 endmodule

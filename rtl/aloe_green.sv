@@ -243,7 +243,8 @@ module aloe_green
   end
 
   // the stabilizer returns exactly the centre beats, in step with this pipeline
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // checked on the falling edge, which a random start reaches only after the reset has acted
+  assert property (@(negedge clk) disable iff (!rst_n)
     stab_out_valid == (valid[LAST] && flags[LAST][BEAT_CENTRE]));
 
 endmodule

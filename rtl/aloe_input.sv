@@ -417,7 +417,8 @@ module aloe_input
   end
 
   // the queue covers the one cycle that ready takes to fall
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // checked on the falling edge, which a random start reaches only after the reset has acted
+  assert property (@(negedge clk) disable iff (!rst_n)
     !(queue_push && !queue_pop && queue_count == 2'(QUEUE_DEPTH)));
 
 endmodule

@@ -245,7 +245,8 @@ module aloe_line_buffer
   end
 
   // a code write never meets the raw write of the same pair
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // checked on the falling edge, which a random start reaches only after the reset has acted
+  assert property (@(negedge clk) disable iff (!rst_n)
     !(raw_write && head_pop && head_pair == raw_pair));
 
 endmodule

@@ -676,9 +676,10 @@ module aloe_map_buffer
   end
 
   // a block whose window is late would take a wrong code
+  // checked on the falling edge, which a random start reaches only after the reset has acted
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !(stab_in_valid && window_count == 2'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) !(queue_write && !queue_read && queue_count == 2'(QUEUE_DEPTH)));
+  assert property (@(negedge clk) disable iff (!rst_n) !(stab_in_valid && window_count == 2'd0));
+  assert property (@(negedge clk) disable iff (!rst_n) !(queue_write && !queue_read && queue_count == 2'(QUEUE_DEPTH)));
   /* verilator lint_on SYNCASYNCNET */
 
   function automatic logic [5:0] map_words(logic [11:0] size);

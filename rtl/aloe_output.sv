@@ -116,7 +116,8 @@ module aloe_output
   assign credit_return = rgb_valid && rgb_ready;
 
   // credits bound the beats in flight, so the queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // checked on the falling edge, which a random start reaches only after the reset has acted
+  assert property (@(negedge clk) disable iff (!rst_n)
     !(push && !pop && count == 6'(DEPTH)));
 
 endmodule

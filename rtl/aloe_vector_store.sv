@@ -526,10 +526,11 @@ module aloe_vector_store
 
   assign lookup_vector = lookup_present ? capture : 32'd0;
 
+  // checked on the falling edge, which a random start reaches only after the reset has acted
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !(queue_write && !queue_read && queue_count == 2'(QUEUE_DEPTH)));
+  assert property (@(negedge clk) disable iff (!rst_n) !(queue_write && !queue_read && queue_count == 2'(QUEUE_DEPTH)));
   // a row's last block is issued some 18 beats before its last beat, long before the next row starts
-  assert property (@(posedge clk) disable iff (!rst_n) !(row_event && walk_active));
+  assert property (@(negedge clk) disable iff (!rst_n) !(row_event && walk_active));
   /* verilator lint_on SYNCASYNCNET */
 
   function automatic logic [7:0] blocks(logic [11:0] size);
