@@ -353,7 +353,9 @@ module aloe_input
   // A beat may be taken at the port in this cycle while raw_ready is high, and it is seen
   // only in the next one. It is counted against the credits, and when it may be the frame's
   // last beat raw_ready falls, so that no beat is taken in the cycle after the last one.
-  assign credits_free = credits - 7'(slot_spend) - 7'(queue_count_next) - 7'(raw_ready);
+  // Beats in the port register and the queue are all counted, which is exact from row 3 on
+  // and keeps the take decision out of this sum.
+  assign credits_free = credits - 7'(queue_count) - 7'(port_taken) - 7'(raw_ready);
 
   assign last_pending = state == STATE_FRAME && row == row_last &&
                         column + 11'(queue_count) + 11'(port_taken) == column_last;
