@@ -132,9 +132,15 @@ module aloe_map_writer
   end
 
   // word assembly
+  // The write is decoded per nibble, because Yosys writes an indexed part-select as a select
+  // with a negative base, which Verilator reads as out of range.
   always_comb begin
     word = partial;
-    word[{tag4.nibble, 2'b00} +: 4] = block_code;
+    for (int n = 0; n < 16; n++) begin
+      if (tag4.nibble == 4'(n)) begin
+        word[4 * n +: 4] = block_code;
+      end
+    end
   end
 
   aloe_clock_gate u_partial_gate (
