@@ -266,10 +266,14 @@ This holds whenever no raw beat is accepted in the two cycles after the last
 beat of a row, which every raster with horizontal blanking meets. ``L`` is
 fixed by the RTL, at most 24, and given in `Latency`_.
 
-``raw_ready`` comes from a flip-flop. It is high whenever the input is in a
-frame or waiting for one and an output credit is free, except in the second
-and third cycles after the one that accepted a row's last beat, and from a
-frame's last beat until that frame's last RGB beat is ready to leave. A beat
+``raw_ready`` comes from a flip-flop, so it decides a cycle ahead. It is low
+while no output credit is free, counting the beats that it may still take
+before it sees them, in the second and third cycles after the one that
+accepted a row's last beat, and from a frame's last beat until that frame's
+last RGB beat is ready to leave. While the next beat would be a frame's last,
+or only one credit is free, it is high in at most every other cycle, so that
+no beat can follow the one it takes. Otherwise it is high while the input is in
+a frame or waiting for one. A beat
 accepted in the cycle right after a row's last beat is held in a short input
 queue, so nothing is lost, but its row then runs two cycles later than the rule
 above gives until the next gap. ``rgb_ready`` low never stops the pipeline.
