@@ -19,7 +19,7 @@ BENCH_TOP := $(call design_json,design["bench"]["top"])
 BENCH_FILES := $(call design_json," ".join(design["bench"]["files"]))
 BENCH_CELLS := $(wildcard tb/cells/*.v)
 
-.PHONY: all platform synth eqcheck bench early directions check-macros test signoff-bench signoff-layout signoff signoff-all \
+.PHONY: all platform synth eqcheck bench early directions check-macros test signoff-bench signoff-mutants signoff-layout signoff signoff-all \
   clean FORCE
 all: synth
 
@@ -121,16 +121,21 @@ endef
 # continuous integration
 LAYOUT_TEST_TARGET ?= views
 SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
-TEST_STEPS := signoff-bench synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros signoff-layout
+TEST_STEPS := signoff-bench signoff-mutants synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros \
+  check-tm2 scan-sim xcheck signoff-layout
 test:
 	$(call run_steps,$(TEST_STEPS))
 
+# each partial run has a folder of its own, since a run empties its folder first
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+signoff-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
 # illegal macros, unconnected supplies, unrouted nets and negative slack in the routed layout
 signoff-layout:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout
 
 # the whole sign-off run and the project's own checks beside it, on a full rebuild
 SIGNOFF_STEPS := views eqcheck signoff-all check-floorplan check-macros check-tm2 scan-sim xcheck

@@ -23,17 +23,17 @@ every flop is swapped for its scan twin.
 =====================================  ==================
 Quantity                               Value
 =====================================  ==================
-Synthesized cells (DIRECTIONS = 8)     37,146
-Flops, all scan                        11,808
-Cell area after scan                   981,300 um2
+Synthesized cells (DIRECTIONS = 12)    45,139
+Flops, all scan                        12,644
+Cell area after scan                   1,100,581 um2
 Macro area                             1,165,567 um2
-Core area at 62%                       2,748,309 um2
+Core area                              2,936,447 um2
 Core height                            2,048.76 um
-Core width                             1,341.60 um
+Core width                             1,433.28 um
 Core margins (x, y)                    20.16 um, 22.68 um
-Die                                    1,381.92 x 2,094.12 um
-Aspect (limit 1.6)                     1.52
-Starting utilization                   61.99%
+Die                                    1,473.60 x 2,094.12 um
+Aspect (limit 1.6)                     1.42
+Starting utilization                   62.15%
 =====================================  ==================
 
 The macro area is 14 x 416.64 x 191.34 um2 for the 512x32 macros plus
@@ -77,10 +77,12 @@ if a macro belongs to no group, or if the withdrawn 512x64 macro appears.
 Channels
 --------
 
-A channel holds its pair's capture flops, the address fan-out and the hold
-buffers of the SRAM inputs. The 64 capture flops of a pair take 2.6 of the
-channel's 18 rows of 416.64 um, and the rest is left for the fan-out, the hold
-buffers and logic. The height is set by the mouth, through which a pair's data,
+A channel holds its pair's address fan-out and clock buffer and, where the
+placer puts them there, capture flops. The 64 capture flops of a pair would
+take 2.6 of the channel's 18 rows of 416.64 um. A soft blockage covers each
+whole channel, so that general logic stays out of it and the channel's routes
+have the mouth to themselves, and in the routed layout 210 of the 480 SRAM
+read loads sit just outside their channel. The height is set by the mouth, through which a pair's data,
 mask, address and read data pass, about 200 signals. The 80 um gives 190 tracks
 on each of metal3 and metal5, and routes can also cross the macros on metal5 and
 top metal 1.
@@ -91,7 +93,7 @@ Keep-out                      um      Reason
 Macro edge facing the core    10      room at the macro corner for routes into
                                       the channel
 Pin edge and back             4       via access to the metal2 pins
-Channel mouth                 30      a soft blockage, so that general logic
+Whole channel                 80      a soft blockage, so that general logic
                                       does not settle where the channel's
                                       routes leave
 ============================  ======  ==========================================
@@ -200,27 +202,26 @@ Figures of the placed design, slow corner, ideal clocks:
 ===================================  =========
 Item                                 Value
 ===================================  =========
-Utilization, cells after repair      66.9%
-Worst setup slack                    +0.437 ns
+Utilization, cells after repair      67.1%
+Worst setup slack                    +0.160 ns
 Total negative setup slack           0
-SRAM reads                           +0.503 ns
-SRAM inputs (setup)                  +4.800 ns
-Stabilizer loop                      +1.423 ns
-Raw in, out                          +2.887, +2.427 ns
-Motion vectors in, out               +1.917, +1.162 ns
-Previous map in, out                 +1.639, +1.095 ns
-Current map in, out                  +1.754, +2.975 ns
-RGB in, out                          +1.118, +3.311 ns
-Register port in, out                +4.207, +9.739 ns
-Worst hold slack                     -0.562 ns
-Gcell edges over adjusted capacity   71 (none over the real capacity)
+SRAM reads                           +0.167 ns
+SRAM inputs (setup)                  +5.142 ns
+Stabilizer loop                      +1.754 ns
+Raw in, out                          +2.523, +2.223 ns
+Motion vectors in, out               +2.022, +1.304 ns
+Previous map in, out                 +1.975, +1.852 ns
+Current map in, out                  +1.688, +2.967 ns
+RGB in, out                          +0.872, +3.181 ns
+Register port in, out                +4.246, +9.269 ns
+Worst hold slack                     -0.490 ns
+Gcell edges over adjusted capacity   0
 ===================================  =========
 
-The worst setup path runs from ``test_mode`` to the recovery check of a
-pixel-domain flop's reset. All 481 hold misses are at SRAM data, mask and
-address inputs, which the early SRAM clock and the hold buffers of the clock
-tree stage are to cover. The congested gcell edges lie at the mouths of the
-west channels and inside them.
+These figures are from ``make place`` on the DIRECTIONS = 12 netlist of commit
+``dc0c111``. The SRAM read paths are the tightest at placement, and all hold misses
+are at SRAM data, mask and address inputs, which the early SRAM clock of the
+clock tree stage covers. The figures after routing are in the run records.
 
 Make targets
 ------------
