@@ -93,6 +93,7 @@ package aloe_dms_bench_pkg;
     int width;
     int height;
     int blank;
+    int last_blank;
     int start_gap;
     int gap_percent;
     int gap_max;
@@ -240,6 +241,7 @@ module aloe_dms_tb;
   bit have_last_move = 0;
   longint last_move = 0;
   bit expect_whole_maps = 0;
+  bit expect_maps_present = 0;
 
   // counters as the pixel domain should hold them
   int count_frames = 0;
@@ -248,7 +250,6 @@ module aloe_dms_tb;
   int count_vector_misses = 0;
   int count_drops = 0;
   int count_discarded = 0;
-  bit misses_known = 1;
   bit drops_known = 1;
   bit misses_known_since_read = 1;
   int map_misses_read = 0;
@@ -678,6 +679,8 @@ module aloe_dms_tb;
       end
       explain_mismatch(f, cut);
     end else begin
+      bit misses_known;
+      misses_known = 1;
       foreach (chosen[i]) begin
         map_expectation m;
         bit seen;
@@ -701,6 +704,9 @@ module aloe_dms_tb;
         $display("frame %0d: settings written as it started, output matches %0s", f.index,
                  settings_equal(chosen[0].set, f.choices[0]) ? "the earlier ones" : "the new ones");
       count_map_misses += chosen[0].map_miss_rows;
+      if (expect_maps_present && chosen[0].map_miss_rows != 0)
+        fail($sformatf("frame %0d: %0d pixel rows miss a map row that was offered ahead of them", f.index,
+                       chosen[0].map_miss_rows));
       count_vector_misses += chosen[0].vector_miss_rows;
     end
 
@@ -894,7 +900,6 @@ module aloe_dms_tb;
     count_vector_misses = 0;
     count_drops = 0;
     count_discarded = 0;
-    misses_known = 1;
     drops_known = 1;
     misses_known_since_read = 1;
     map_misses_read = 0;
@@ -1339,6 +1344,7 @@ module aloe_dms_tb;
     t.width = width;
     t.height = height;
     t.blank = 8;
+    t.last_blank = -1;
     t.start_gap = 0;
     t.gap_percent = 0;
     t.gap_max = 1;
@@ -1369,6 +1375,7 @@ module aloe_dms_tb;
         item.sof = (r == 0 && c == 0);
         item.eol = (c == beats - 1);
         item.gap = (c == 0) ? ((r == 0) ? t.start_gap : t.blank) : 0;
+        if (c == 0 && r > 0 && r == t.height - 1 && t.last_blank >= 0) item.gap = t.last_blank;
         if (t.gap_percent > 0 && $urandom_range(99) < t.gap_percent) item.gap += $urandom_range(t.gap_max, 1);
         raw_items.push_back(item);
       end
@@ -1387,11 +1394,15 @@ module aloe_dms_tb;
     return word;
   endfunction
 
-  function automatic bit [31:0] vector_word(int kind, int width, int height);
+  function automatic bit [31:0] vector_word(int kind, int width, int height, int column);
     int v;
     int h;
     if (kind == 4) kind = $urandom_range(3);
     case (kind)
+      5: begin
+        h = 0;
+        v = (column == 0) ? 0 : -24;
+      end
       1: begin
         case ($urandom_range(5))
           0: h = width + $urandom_range(100);
@@ -1447,7 +1458,7 @@ module aloe_dms_tb;
       limit = (t.vector_limit < 0) ? total : t.vector_limit;
       for (int i = 0; i < limit; i++) begin
         item_t item;
-        item.data = {32'd0, vector_word(t.vector_kind, t.width, t.height)};
+        item.data = {32'd0, vector_word(t.vector_kind, t.width, t.height, i % per_row)};
         item.sof = (i == 0);
         item.eol = 0;
         item.gap = $urandom_range(t.dma_gap);
@@ -1760,6 +1771,19 @@ module aloe_dms_tb;
       rgb_hold_low = 100;
       drain();
     end
+
+    // The last row's beats spend every credit while rgb_ready is low, and the credits come back
+    // before the first flush row is due, which must then start on time.
+    t.blank = 40;
+    t.last_blank = 160;
+    for (int i = 0; i < 2; i++) begin
+      int started;
+      started = frames_started;
+      send_frame(t);
+      wait_input(started, 15 * 32 + 1);
+      rgb_hold_low = 32 + 60 + 10 * i;
+      drain();
+    end
     check_counters();
   endtask
 
@@ -1806,6 +1830,14 @@ module aloe_dms_tb;
       end
       check_counters();
     end
+
+    // a line period over 4,096 cycles before the last row, which the flush rows then keep
+    write_settings(64, 8, 32'h07, {16'd100, 16'd400});
+    settle();
+    t = plain_traffic(64, 8);
+    t.last_blank = 4500;
+    send_frame(t);
+    check_counters();
   endtask
 
   // vectors pointing past every frame edge
@@ -1900,6 +1932,25 @@ module aloe_dms_tb;
     wait_first_words(maps + 1, vectors + 1);
     send_frame(t);
     check_counters();
+
+    // a frame with a map but no vectors, after one whose vectors point far away
+    t = plain_traffic(128, 16);
+    t.vector_kind = 3;
+    send_frame(t);
+    t.vectors = 0;
+    send_frame(t);
+    check_counters();
+
+    // a map of more rows than the ring holds, offered ahead, is present for every pixel row
+    write_settings(64, 80, 32'h07, {16'd40, 16'd1500});
+    settle();
+    t = plain_traffic(64, 80);
+    expect_maps_present = 1;
+    for (int i = 0; i < 2; i++)
+      send_frame(t);
+    drain();
+    expect_maps_present = 0;
+    check_counters();
   endtask
 
   // map and vector rows that arrive late or in part
@@ -1916,6 +1967,18 @@ module aloe_dms_tb;
       t.map_limit = (i == 1) ? 5 : -1;
       t.vector_limit = (i == 2) ? 3 : -1;
       t.map_extra = (i == 3) ? 2 : 0;
+      send_frame(t);
+    end
+    check_counters();
+
+    // each row's first block reads its own map row and the others read 24 rows down, which the
+    // slow map has not sent yet, so a row can miss after its first block
+    write_settings(64, 32, 32'h07, {16'd40, 16'd1500});
+    settle();
+    t = plain_traffic(64, 32);
+    t.vector_kind = 5;
+    for (int i = 0; i < 2; i++) begin
+      t.map_row_gap = 120 + 60 * i;
       send_frame(t);
     end
     check_counters();
