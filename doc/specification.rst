@@ -341,3 +341,31 @@ Frame limits
 ``WIDTH`` is a multiple of 4 from 64 to 2,048, and ``HEIGHT`` any value from 8
 to 2,048. Written values are stored as the interface specification gives. The smallest width leaves room for the direction-code queue beside the
 RAW column to drain before the next row reads the words it writes.
+
+Clocking
+--------
+
+=========  ==============  ==========================================================
+Clock      Period          Domain
+=========  ==============  ==========================================================
+pix_clk    7.936 ns        everything but the register file, and all 15 macros
+reg_clk    20 ns           the register file and its port, asynchronous to pix_clk
+shift      50 ns           both clock pins in scan shift (``test_mode``, ``scan_en``)
+=========  ==============  ==========================================================
+
+Every pipeline stage's data registers are clocked through a clock gate
+(``sg13g2_slgcp_1`` behind the ``aloe_clock_gate`` wrapper) that the stage's
+incoming valid opens, with ``scan_en`` on its test enable. Valid bits and every
+register with a reset value run on the free clock.
+
+The ``pix_clk`` tree starts at the north-middle pin, with at most 8 loads a
+buffer. The two macros of a pair hang on one clock buffer in their channel, on
+a branch taken from the root, so the macros see the edge before the registers.
+The lead is set from static timing: it pays the macros' input hold with no hold
+buffers and adds to the read path's margin, which is the tightest at placement.
+On the routed layout it is 1.46 ns at the slow corner and 0.59 ns at the fast
+one, and the macros' input setup keeps more than 2.8 ns.
+
+Crossings between the clocks are the settings and status handshakes of the
+register file and the resets. Each crossing path is bounded by a
+``set_max_delay`` of one pixel clock period, with no hold check.
