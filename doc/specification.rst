@@ -285,18 +285,18 @@ Latency
 above on every RGB beat. The cycles are counted from the one in which a beat
 sits in the raw port register (``a + 1``):
 
-=========  ======================  ==============================================
-Cycle      Unit                    Work
-=========  ======================  ==============================================
-a + 1      input                   port register, queue, counts, border and flush
-a + 2      line buffer             beat staged, memory commands
-a + 3      window                  5 x 6 window, mirrored
-a + 4..8   gradient                differences, sums, scores, best
-a + 9..12  stabilizer              map step, tables, loop
-a + 13     green                   green along the code, green line writes
-a + 14..16 colour difference       differences, averages, rounding
-a + 17     output                  RGB register
-=========  ======================  ==============================================
+==============  ====================  ================================================
+Cycle           Unit                  Work
+==============  ====================  ================================================
+a + 1           input                 port register, queue, counts, border and flush
+a + 2           line buffer           beat staged, memory commands
+a + 3           window                5 x 6 window, mirrored
+a + 4 to 8      gradient              differences, sums, scores, best
+a + 9 to 12     stabilizer            map step, tables, loop
+a + 13          green                 green along the code, green line writes
+a + 14 to 16    colour difference     differences, averages, rounding
+a + 17          output                RGB register
+==============  ====================  ================================================
 
 The RGB beat ``(y, c)`` is thus offered 17 cycles after the beat ``(y + 3, c + 2)``
 that completes its window, which is ``L - 2``.
