@@ -8,11 +8,11 @@ end at two pixels per cycle and returns full RGB at the same rate, which is
 one flat block, ``aloe_dms``, on IHP SG13G2, with 15 single-port SRAM macros
 from the current memory release and no instance of the withdrawn 512x64 macro.
 
-Ports, protocols, registers and resets are specified in the interface
-specification (``interface.rst``). This document gives the arithmetic, the
-frame structure, the timing seen at the ports, the memories, the floorplan and
-the clocking. The reference model (``tb/aloe_dms_model.sv``) implements the
-arithmetic and frame rules of this document and nothing else.
+Ports, protocols, registers and resets are specified in the Aloe-DMS interface
+specification, and the outline, pins and power grid in the Aloe-DMS floorplan.
+This document gives the arithmetic, the frame structure, the timing seen at the
+ports, the memories and the clocking. The testbench's reference model
+implements the arithmetic and frame rules of this document and nothing else.
 
 Terms
 -----
