@@ -369,3 +369,14 @@ one, and the macros' input setup keeps more than 2.8 ns.
 Crossings between the clocks are the settings and status handshakes of the
 register file and the resets. Each crossing path is bounded by a
 ``set_max_delay`` of one pixel clock period, with no hold check.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``dc0c111``. From then on the die is
+1,473.60 x 2,094.12 um (aspect 1.42), derived from the placed cell area after
+scan at 62% starting utilization as the Aloe-DMS floorplan describes, the north
+edge keeps the pin order of the flow's pin-order file, and ``L`` stays at 19
+cycles. Sign-off's goals hold the latency and the die exactly, from commit
+``1af59cb``. A later change to the RTL needs a reason from a report, a review
+or a failing test, named in its commit.
