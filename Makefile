@@ -138,7 +138,7 @@ signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout
 
 # the whole sign-off run and the project's own checks beside it, on a full rebuild
-SIGNOFF_STEPS := views eqcheck signoff-all check-floorplan check-macros check-tm2 scan-sim xcheck
+SIGNOFF_STEPS := synth views eqcheck signoff-all check-floorplan check-macros check-tm2 scan-sim xcheck
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
