@@ -3,3 +3,4 @@ cts_sram_branch,2026-12-25,14f43f4,global route,0.612,0.000,0.100,300,,1237423
 route_channel_congestion,2026-12-25,1a6d875,detailed route,0.847,0.000,0.082,0,0,1242472
 route_first_gds,2026-12-25,66f2458,GDS and sign-off,0.945,0.000,0.102,0,0,1242472
 signoff_pass,2026-12-25,1af59cb,GDS and sign-off,0.558,0.000,0.033,0,0,1251083
+make_signoff_clean,2026-12-25,d05d2c6,GDS and sign-off,0.558,0.000,0.033,0,0,1251083

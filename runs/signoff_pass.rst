@@ -19,7 +19,14 @@ latency and outline (``1af59cb``). The second run on the same layout passed::
 
 A fresh clone of ``1af59cb`` then ran the CI test (``bash .ci/run``, empty
 home folder) in about 20 minutes, with every step passing, and its layout gave
-the same slack to the picosecond, so the flow rebuilds exactly.
+the same slack to the picosecond, so the flow rebuilds exactly. Last,
+``make signoff`` on a clean checkout of ``d05d2c6`` rebuilt the block from RTL
+to GDS, ran sign-off whole and the project's own checks, and passed::
+
+  SIGNOFF PASS aloe_dms: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  9 of 9 chains passed, 12644 flops in chains, 3212 cycles at 50 ns
+  XCHECK PASS
+  all steps passed
 
 =============================================  ===============  ===============
 Item                                           First GDS        This run

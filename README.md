@@ -13,16 +13,19 @@ macros and no instance of the withdrawn 512x64 shape.
 
 <img src="doc/images/layout.png" alt="routed layout" width="260">
 
-The whole sign-off run gives **SIGNOFF PASS** on the routed layout built from
-commit `1af59cb` (RTL frozen at `dc0c111`), and the project's own checks pass
-beside it. The RTL freeze, with the outline, pin order and latency, is declared
+The design is **signed off**: `make signoff` on a clean checkout of commit
+`d05d2c6` rebuilt the block from RTL to GDS and gave `SIGNOFF PASS` (30 checks
+passed; frozen, rebuilt, levels and faults not applicable), and the project's
+own checks passed beside it (floorplan, withdrawn macro, TopMetal2 spacing,
+scan shift through all nine chains, four-state X check). The RTL is frozen at
+`dc0c111`. The RTL freeze, with the outline, pin order and latency, is declared
 in the specification's section RTL freeze. What remains open is listed below.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on the layout of commit `1af59cb`
-(`signoff run signoff/aloe_dms.toml`, sign-off 1.6d, recorded in
-`runs/signoff.csv`), and from the testbench runs of the same commit. Timing is
+Figures are from that sign-off run (sign-off 1.6d, commit `d05d2c6`, the
+same figures as recorded in `runs/signoff.csv` from commit `1af59cb`), and from
+the testbench runs of the same commit. Timing is
 with extracted parasitics, 5% derates and the locked uncertainties.
 
 | Target | Required | Measured |
