@@ -2,6 +2,7 @@
   "top": "aloe_dms",
   "files": [
     "rtl/aloe_dms_pkg.sv",
+    "rtl/aloe_direction_pkg.sv",
     "rtl/aloe_sram_512x32.sv",
     "rtl/aloe_sram_256x32.sv",
     "rtl/aloe_clock_gate.sv",

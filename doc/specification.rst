@@ -47,51 +47,75 @@ Window
 For a centre pixel ``(x, y)`` the window is ``w[j][i] = p(x - 2 + i, y - 2 + j)``
 for ``i, j`` in 0 to 4 (row ``j``, column ``i``), with mirroring.
 
-Gradients
----------
+Gradients and directions
+------------------------
 
-Four basic gradients are sums of five absolute differences of same-colour
-pairs. Each is at most 5 x 4,095 and fits in 15 bits.
+Direction ``k`` (0 to ``D - 1``) lies at ``theta(k) = 180 k / D`` degrees, with
+``c = cos theta(k)`` and ``s = sin theta(k)``. Positions are offsets
+``(dx, dy)`` from the centre pixel inside its 5 x 5 window, ``dx`` to the
+right and ``dy`` down, so 45 degrees runs from top left to bottom right; ``w(dx, dy)``
+is ``w[2 + dy][2 + dx]``. A direction *crosses columns* if ``|c| >= |s|`` and
+*crosses rows* otherwise; its slope is ``t = s / c`` or ``t = c / s``
+accordingly (``|t| <= 1``).
 
-====  ===========  =====================================================================================================
-Name  Angle        Sum of absolute differences
-====  ===========  =====================================================================================================
-G0    0 (across)   ``w20-w22``, ``w22-w24``, ``w11-w13``, ``w21-w23``, ``w31-w33``
-G1    45           ``w00-w22``, ``w22-w44``, ``w11-w33``, ``w10-w32``, ``w12-w34``
-G2    90 (down)    ``w02-w22``, ``w22-w42``, ``w11-w31``, ``w12-w32``, ``w13-w33``
-G3    135          ``w04-w22``, ``w22-w40``, ``w13-w31``, ``w14-w32``, ``w12-w30``
-====  ===========  =====================================================================================================
+Sites of one colour stand two apart along every column and every row. A term
+of direction ``k`` pairs a window site ``p`` with a point two columns (or two
+rows) away along a line parallel to the direction: for ``p = (x, y)`` and a
+sense ``e`` of +1 or -1, the point is ``(x + 2e, y + 2et)`` for a direction that
+crosses columns, and ``(x + 2et, y + 2e)`` for one that crosses rows. The
+point's value is interpolated between the two sites of ``p``'s colour that
+bracket it on its column (or row), ``a`` at ``y + 2m`` and ``b`` two further
+(``m`` the largest integer with ``y + 2m`` at most the point), with the
+crossing fraction in eighths, ``f = floor(8 u + 1/2)`` where ``u`` is the point's
+distance from ``a`` over 2. At ``f = 8`` the point is taken as ``b`` alone with
+``f = 0``, and at ``f = 0`` the site ``b`` is not used. The term is::
 
-Here ``wji`` is ``w[j][i]``, and angles are in degrees with rows counting down,
-so 45 runs from top left to bottom right. ``G4`` denotes ``G0``.
+    term = wt * | 8 p - ((8 - f) a + f b) |
 
-Directions
-----------
+with the noise weight ``wt = floor(32 / sqrt((64 + (8 - f)^2 + f^2) / 128) + 1/2)``
+in 32nds (32 for ``f = 0``, up to 37), which gives every term the same mean
+on a flat field with independent noise. Every site that a term uses lies in
+the window. A pair of two sites (``f = 0``) counts once, whichever of its
+sites is ``p``.
 
-Direction ``k`` (0 to ``D - 1``) lies at ``180 k / D`` degrees. With
-``b(k) = (4k) div D``, ``r(k) = (4k) mod D``, ``w1(k) = (16 r(k) + D) div (2D)``
-and ``w0(k) = 8 - w1(k)``, its score is::
+Each direction has 9 terms, the 9 candidate terms nearest its line through
+the centre: candidates are ordered by the square of the perpendicular distance
+of the term's midpoint (halfway between ``p`` and the interpolated point) from
+that line, then by the square of its distance along the line from the centre,
+then by ``x``, ``y`` and ``e`` (``e = +1`` first). The score is::
 
-    score[k] = w0(k) * G[b(k)] + w1(k) * G[b(k) + 1]
+    score[k] = (sum of the 9 terms) >> 6
 
-which fits in 18 bits. A low score means little change along the direction.
-The best direction ``best`` is the lowest ``k`` with the smallest score. The
-nearest basic direction is ``n(k) = ((8k + D) div (2D)) mod 4``.
+in units of a quarter of a raw step, at most 9 x 37 x 8 x 4,095 / 64, which
+fits in 18 bits. A low score means little change along the direction. The best
+direction ``best`` is the lowest ``k`` with the smallest score. The tables of
+terms for D = 4, 8 and 12 are in the Aloe-DMS direction term tables, which a
+script generates from these rules; the RTL reads the same tables, and the
+testbench's reference model applies the rules itself.
 
-For ``D = 8`` the weights are:
+Every direction has the same number of terms with the same spacing, two
+columns or two rows. The properties that the model check holds for D = 4, 8
+and 12, in every Bayer phase, are:
 
-==  ====  ====  ====  ====
-k   b     w0    w1    n
-==  ====  ====  ====  ====
-0   0     8     0     0
-1   0     4     4     1
-2   1     8     0     1
-3   1     4     4     2
-4   2     8     0     2
-5   2     4     4     3
-6   3     8     0     3
-7   3     4     4     0
-==  ====  ====  ====  ====
+- Unique best on an edge. For a centre at least two pixels inside the frame and
+  a straight edge through the centre at ``theta(k)``, with the value of each
+  site ``A + (B - A) clamp(1/2 + d / 2, 0, 1)`` rounded to an integer, where
+  ``d = c dy - s dx`` is the site's signed distance from the edge and ``A`` and
+  ``B`` are the two sides' values of the site's colour, direction ``k`` has the
+  strictly smallest score. The edge rises over 2 pixels, as the optics and the
+  sensor's low-pass filter deliver. A sharper edge is not held: with a rise
+  over 1 pixel, black to white in phase RGGB, the 22.5 degree edge at D = 8
+  scores 40,104 for 0 degrees against 42,588 for 22.5, and the 15 degree edge at
+  D = 12 scores 26,552 for 0 degrees against 47,027 for 15. At D = 4 a rise over
+  1 pixel is held too.
+- Equal noise floor. On a flat field with independent noise, every
+  direction's mean score is within 1/16 of every other's.
+- At the frame edges mirroring makes the window symmetric, so the terms of an
+  angle and of 180 degrees less that angle can give equal scores there; the
+  lowest ``k`` then wins, as everywhere.
+
+The nearest basic direction is ``n(k) = ((8k + D) div (2D)) mod 4``, used by
+`Red and blue`_: 0 across, 1 at 45, 2 down and 3 at 135 degrees.
 
 Stabilization
 -------------
@@ -119,17 +143,54 @@ beat, and the odd pixel from the even pixel's result.
 Green
 -----
 
-At a green site the green value is ``g = 16 p(x, y)``. At a red or blue site,
-two Hamilton-Adams estimates are formed in units of 1/16 (signed, 18 bits)::
+At a green site the green value is ``g = 16 p(x, y)``. At a red or blue site
+each direction ``k`` has a candidate in units of 1/16 from the green samples
+where the line through the centre at ``theta(k)`` meets the green lattice,
+with a second-difference correction from the centre colour along the same
+line.
 
-    gh = 8 (w21 + w23 + w22) - 4 (w20 + w24)
-    gv = 8 (w12 + w32 + w22) - 4 (w02 + w42)
-    gd = (gh + gv) >>> 1
+Green sites lie on the diagonals ``dx + dy = 1`` and ``dx - dy = 1`` (and their
+point reflections), one site apart along each. If ``|c + s| >= |c - s|`` the
+line meets ``dx + dy = 1`` at ``(c, s) / (c + s)``, between the green sites
+``ga = (1 - m, m)`` and ``gb = (-m, m + 1)`` with ``m = floor(s / (c + s))``;
+otherwise it meets ``dx - dy = 1`` at ``(c, s) / (c - s)``, between
+``ga = (1 - m, -m)`` and ``gb = (-m, -m - 1)`` with ``m = floor(-s / (c - s))``.
+The fraction toward ``gb`` is taken in eighths as in `Gradients and
+directions`_ (``fg``). At red and blue centres no green site lies on either
+diagonal direction, so the 45 and 135 degree candidates use the same four
+green sites and differ in their correction.
 
-With ``B0 = gh``, ``B1 = gd``, ``B2 = gv``, ``B3 = gd`` and ``B4 = gh``, the
-candidate of direction ``k`` is ``(w0(k) B[b(k)] + w1(k) B[b(k) + 1]) >>> 3``,
-and the green value is the candidate of the pixel's own code, clamped to 0 to
-65,520. Green values are 16 bits, 12 integer and 4 fraction bits.
+The centre colour's sites stand two apart. The line meets ``dx = 2`` (a
+direction that crosses columns) at ``dy = 2t``, between ``ca = (2, 2m)`` and
+``cb = (2, 2m + 2)``, or ``dy = 2`` (one that crosses rows) at ``dx = 2t``,
+between ``ca = (2m, 2)`` and ``cb = (2m + 2, 2)``, with the fraction ``fc`` in
+eighths. The negative side uses the point reflection of every site,
+``-ga = (-ga.dx, -ga.dy)`` and so on. Then, with ``v`` the window value::
+
+    G  = (8 - fg) (v(ga) + v(-ga)) + fg (v(gb) + v(-gb))
+    C  = (8 - fc) (v(ca) + v(-ca)) + fc (v(cb) + v(-cb))
+    candidate[k] = clamp(G + ((16 v(0, 0) - C) >>> 1), 0, 65520)
+
+``G`` is 16 times the mean of the two green samples, and the correction is a
+quarter of the centre colour's second difference along the line, in 1/16, as
+in the Hamilton-Adams estimate, which this is at 0 and 90 degrees. The one
+rounding is the arithmetic shift of the correction (toward minus infinity), at
+most 1/32 of a raw step; at 0 and 90 degrees there is none. The green value is
+the candidate of the pixel's own stabilized code. Green values are 16 bits, 12
+integer and 4 fraction bits. The candidates' sites are tabulated with the
+gradient terms.
+
+The properties that the model check holds for D = 4, 8 and 12, over every
+Bayer phase and every red and blue centre of a frame, on a grating
+``2,048 + 1,000 cos(2 pi (c dy - s dx + phase) / 8)`` along each direction's
+angle (period 8 pixels):
+
+- The direction's own candidate has a smaller mean absolute error against the
+  grating's value at the centre than the candidate of the perpendicular
+  direction ``(k + D/2) mod D``.
+- The 0 degree candidate reproduces any image that is constant along rows,
+  and the 90 degree candidate any image constant along columns, exactly
+  (``candidate = 16 v(0, 0)``).
 
 Red and blue
 ------------

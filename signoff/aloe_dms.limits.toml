@@ -91,5 +91,9 @@ figure = "bench_pixels_per_cycle"
 min = 2.0
 
 [[goal]]
+figure = "bench_min_latency_extra_cycles"
+min = 19
+
+[[goal]]
 figure = "bench_max_latency_extra_cycles"
-max = 24
+max = 19

@@ -57,15 +57,7 @@ reason = "held words, loaded on the receiving side only when the synchronized to
 [power]
 workload = "test=workload"
 
-# held from RTL freeze: the exact latency and the outline
-[[goal]]
-figure = "bench_min_latency_extra_cycles"
-min = 19
-
-[[goal]]
-figure = "bench_max_latency_extra_cycles"
-max = 19
-
+# held from RTL freeze: the outline
 [[goal]]
 figure = "die_width_um"
 min = 1473.6
