@@ -281,3 +281,62 @@ by a reviewer who had only the requirements and the specification.
      - low
      - Each is stated once.
      - none needed
+
+Review of direction scoring
+---------------------------
+
+After the first full pass the scoring of directions and the green estimate
+were changed, because blended scores could only ever name the four basic
+directions. The revised plan was reviewed before the specification and the
+RTL were changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Neighbouring angles took the same samples at D = 12. A term from
+       ``(x, y)`` reaches column ``x + 2`` at ``y + 0.54`` for 15 degrees and
+       ``y + 1.15`` for 30 degrees, both between the same two sites, so a plain
+       two-site mean gives one sample for both. A 15 degree edge then scores
+       2.0, 2.5 and 2.5 at 0, 15 and 30 degrees, and 0 degrees wins.
+     - high
+     - Samples between two sites are interpolated with the crossing fraction
+       in eighths. The unique best on an edge is a property of the
+       specification, held for D = 4, 8 and 12 with an edge that rises over
+       2 pixels. The failing cases of sharper edges are stated there.
+     - model check (a), an edge at every direction's angle in every Bayer
+       phase for each D
+   * - D2
+     - Interpolated samples lower the noise floor. With noise of 8 LSB on a
+       flat field at D = 8 and nine terms a direction, the interpolated
+       directions score 70 against 81 and are chosen in 73% of windows.
+     - medium
+     - Every term is weighted by its noise gain, so that every direction's
+       mean score on a flat field is within 1/16 of the others'.
+     - model check (b), flat fields with independent noise
+   * - D3
+     - At red and blue centres no green site lies on a diagonal, so both
+       diagonal candidates share their greens, and on a linear ramp every
+       candidate is exact. A property that the perpendicular candidate must
+       fail cannot hold.
+     - medium
+     - The property is stated on a period-8 grating along each direction's
+       angle, where the direction's own candidate must have the smaller error,
+       and the 0 and 90 degree candidates reproduce an image constant along
+       their axis exactly.
+     - model check (c), gratings at every direction's angle; every testbench
+       run bit-exact against the model
+   * - D4
+     - At the frame edges mirroring makes the window symmetric, so the terms
+       of an angle and of 180 degrees less it give equal scores there.
+     - low
+     - The unique best is stated for centres at least two pixels inside the
+       frame. Ties keep the lowest ``k``, in the specification and the model.
+     - model check (a) as stated; edge rows and columns bit-exact in every
+       testbench run
