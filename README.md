@@ -13,17 +13,18 @@ macros and no instance of the withdrawn 512x64 shape.
 
 <img src="doc/images/layout.png" alt="routed layout" width="260">
 
-The design is **signed off**: `make signoff` on a clean checkout of commit
-`d05d2c6` rebuilt the block from RTL to GDS and gave `SIGNOFF PASS` (30 checks
+**Not signed off at present.** The gradient and green units are being
+rewritten so that every direction has its own score and its own green
+candidate (the specification's sections Gradients and directions, and Green),
+which reopens the RTL frozen at `dc0c111`, the outline and the layout. The
+sign-off figures below belong to the earlier, smaller design: `make signoff` on
+a clean checkout of commit `d05d2c6` gave `SIGNOFF PASS` there (30 checks
 passed; frozen, rebuilt, levels and faults not applicable), and the project's
-own checks passed beside it (floorplan, withdrawn macro, TopMetal2 spacing,
-scan shift through all nine chains, four-state X check). The RTL is frozen at
-`dc0c111`. The RTL freeze, with the outline, pin order and latency, is declared
-in the specification's section RTL freeze. What remains open is listed below.
+own checks passed beside it. They do not describe the present RTL.
 
 ## Targets and results
 
-Figures are from that sign-off run (sign-off 1.6d, commit `d05d2c6`, the
+Figures are from the earlier design's sign-off run (sign-off 1.6d, commit `d05d2c6`, the
 same figures as recorded in `runs/signoff.csv` from commit `1af59cb`), and from
 the testbench runs of the same commit. Timing is
 with extracted parasitics, 5% derates and the locked uncertainties.
