@@ -1,5 +1,6 @@
 module aloe_gradient
   import aloe_dms_pkg::*;
+  import aloe_direction_pkg::*;
 #(
   parameter int DIRECTIONS = 8
 ) (
@@ -26,26 +27,52 @@ module aloe_gradient
   localparam int D     = DIRECTIONS;
   localparam int PAIRS = D * (D - 1) / 2;
 
-  function automatic int base_of(int k);
-    return (4 * k) / D;
+  if (D != 4 && D != 8 && D != 12) begin : g_unsupported
+    $error("aloe_gradient: DIRECTIONS = %0d has no term table, use 4, 8 or 12", D);
+  end
+
+  if (TERMS != 9) begin : g_terms
+    $error("aloe_gradient: the adder tree takes 9 terms, the tables give %0d", TERMS);
+  end
+
+  // term table field i of term t of direction k
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic int field(int k, int t, int i);
+    case (D)
+      4:       return GRADIENT_4[k][t][i];
+      8:       return GRADIENT_8[k][t][i];
+      12:      return GRADIENT_12[k][t][i];
+      default: return 0;
+    endcase
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // one weight and one kind of term per direction
+  function automatic bit uniform(int k);
+    for (int t = 1; t < TERMS; t++) begin
+      if (field(k, t, 7) != field(k, 0, 7) || (field(k, t, 6) == 0) != (field(k, 0, 6) == 0)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
-  function automatic int weight1_of(int k);
-    return (16 * ((4 * k) % D) + D) / (2 * D);
+  // value times weight, weight in 0 to 8
+  function automatic logic [14:0] scaled(logic [11:0] value, int weight);
+    logic [14:0] result;
+    result = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (weight[i]) begin
+        result = result + (15'(value) << i);
+      end
+    end
+    return result;
   endfunction
 
   // bit of the comparison of k with m, k < m
   function automatic int pair_of(int k, int m);
     return k * D - k * (k + 1) / 2 + m - k - 1;
   endfunction
-
-  // same-colour pairs {row, column, row, column} of each basic gradient
-  localparam int TERMS [4][5][4] = '{
-    '{'{2, 0, 2, 2}, '{2, 2, 2, 4}, '{1, 1, 1, 3}, '{2, 1, 2, 3}, '{3, 1, 3, 3}},
-    '{'{0, 0, 2, 2}, '{2, 2, 4, 4}, '{1, 1, 3, 3}, '{1, 0, 3, 2}, '{1, 2, 3, 4}},
-    '{'{0, 2, 2, 2}, '{2, 2, 4, 2}, '{1, 1, 3, 1}, '{1, 2, 3, 2}, '{1, 3, 3, 3}},
-    '{'{0, 4, 2, 2}, '{2, 2, 4, 0}, '{1, 3, 3, 1}, '{1, 4, 3, 2}, '{1, 2, 3, 0}}
-  };
 
   logic [GRADIENT_STAGES:1] valid;
   logic [GRADIENT_STAGES:1] stage_clk;
@@ -86,48 +113,79 @@ module aloe_gradient
     end
   end
 
-  // absolute differences
-  logic [1:0][3:0][4:0][11:0] difference;
-
-  always_ff @(posedge stage_clk[1]) begin
-    for (int o = 0; o < 2; o++) begin
-      for (int g = 0; g < 4; g++) begin
-        for (int t = 0; t < 5; t++) begin
-          logic [11:0] a;
-          logic [11:0] b;
-          a = window[TERMS[g][t][0]][TERMS[g][t][1] + o];
-          b = window[TERMS[g][t][2]][TERMS[g][t][3] + o];
-          difference[o][g][t] <= a > b ? a - b : b - a;
-        end
-      end
-    end
-  end
-
-  // basic gradients
-  logic [1:0][3:0][14:0] gradient;
-
-  always_ff @(posedge stage_clk[2]) begin
-    for (int o = 0; o < 2; o++) begin
-      for (int g = 0; g < 4; g++) begin
-        gradient[o][g] <= 15'(difference[o][g][0]) + 15'(difference[o][g][1]) +
-                          15'(difference[o][g][2]) + 15'(difference[o][g][3]) +
-                          15'(difference[o][g][4]);
-      end
-    end
-  end
-
   // direction scores
   logic [1:0][D-1:0][17:0] score;
 
-  for (genvar k = 0; k < D; k++) begin : g_score
-    localparam int BASE    = base_of(k);
-    localparam int WEIGHT1 = weight1_of(k);
-    localparam int WEIGHT0 = 8 - WEIGHT1;
+  for (genvar k = 0; k < D; k++) begin : g_direction
+    // two-site terms are 8 |p - a|, kept as |p - a| until the weight
+    localparam bit ALIGNED   = field(k, 0, 6) == 0;
+    localparam int WEIGHT    = field(k, 0, 7);
+    localparam int WIDTH     = ALIGNED ? 12 : 15;
+    localparam int SCALE     = ALIGNED ? 3 : 0;
+    localparam int SUM_WIDTH = WIDTH + 4;
+    localparam int PRODUCT   = SUM_WIDTH + SCALE + 6;
 
-    always_ff @(posedge stage_clk[3]) begin
+    if (!uniform(k)) begin : g_mixed
+      $error("aloe_gradient: direction %0d mixes weights or term kinds", k);
+    end
+
+    // term magnitudes
+    logic [1:0][TERMS-1:0][WIDTH-1:0] term;
+
+    for (genvar t = 0; t < TERMS; t++) begin : g_term
+      localparam int PX       = field(k, t, 0);
+      localparam int PY       = field(k, t, 1);
+      localparam int AX       = field(k, t, 2);
+      localparam int AY       = field(k, t, 3);
+      localparam int BX       = field(k, t, 4);
+      localparam int BY       = field(k, t, 5);
+      localparam int FRACTION = field(k, t, 6);
+
+      for (genvar o = 0; o < 2; o++) begin : g_pixel
+        logic [WIDTH-1:0] site;
+        logic [WIDTH-1:0] point;
+
+        if (ALIGNED) begin : g_pair
+          assign site  = window[2 + PY][2 + PX + o];
+          assign point = window[2 + AY][2 + AX + o];
+        end else begin : g_interpolated
+          assign site  = {window[2 + PY][2 + PX + o], 3'd0};
+          assign point = scaled(window[2 + AY][2 + AX + o], 8 - FRACTION) +
+                         scaled(window[2 + BY][2 + BX + o], FRACTION);
+        end
+
+        always_ff @(posedge stage_clk[1]) begin
+          term[o][t] <= site > point ? site - point : point - site;
+        end
+      end
+    end
+
+    // sum of the magnitudes
+    logic [1:0][SUM_WIDTH-1:0] sum;
+
+    always_ff @(posedge stage_clk[2]) begin
       for (int o = 0; o < 2; o++) begin
-        score[o][k] <= 18'(WEIGHT0) * 18'(gradient[o][BASE]) +
-                       18'(WEIGHT1) * 18'(gradient[o][(BASE + 1) % 4]);
+        sum[o] <= SUM_WIDTH'(term[o][0]) + SUM_WIDTH'(term[o][1]) + SUM_WIDTH'(term[o][2]) +
+                  SUM_WIDTH'(term[o][3]) + SUM_WIDTH'(term[o][4]) + SUM_WIDTH'(term[o][5]) +
+                  SUM_WIDTH'(term[o][6]) + SUM_WIDTH'(term[o][7]) + SUM_WIDTH'(term[o][8]);
+      end
+    end
+
+    // weight in 32nds as shifted copies, then the score's shift of 6
+    for (genvar o = 0; o < 2; o++) begin : g_weight
+      logic [PRODUCT-1:0] product;
+
+      always_comb begin
+        product = '0;
+        for (int i = 0; i < 6; i++) begin
+          if (WEIGHT[i]) begin
+            product = product + (PRODUCT'(sum[o]) << (i + SCALE));
+          end
+        end
+      end
+
+      always_ff @(posedge stage_clk[3]) begin
+        score[o][k] <= 18'(product >> 6);
       end
     end
   end

@@ -1,5 +1,6 @@
 module aloe_green
   import aloe_dms_pkg::*;
+  import aloe_direction_pkg::*;
 #(
   parameter int DIRECTIONS = 8
 ) (
@@ -37,12 +38,76 @@ module aloe_green
   localparam int D    = DIRECTIONS;
   localparam int LAST = GRADIENT_STAGES + STABILIZER_LATENCY;
 
-  function automatic int base_of(int k);
-    return (4 * k) / D;
+  if (D != 4 && D != 8 && D != 12) begin : g_unsupported
+    $error("aloe_green: DIRECTIONS = %0d has no candidate table, use 4, 8 or 12", D);
+  end
+
+  // candidate table field i of direction k
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic int field(int k, int i);
+    case (D)
+      4:       return GREEN_4[k][i];
+      8:       return GREEN_8[k][i];
+      12:      return GREEN_12[k][i];
+      default: return 0;
+    endcase
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // window sites 0 to 24 row by row; a site and its point reflection sum to 24
+  function automatic int site_of(int dx, int dy);
+    return 5 * (dy + 2) + dx + 2;
   endfunction
 
-  function automatic int weight1_of(int k);
-    return (16 * ((4 * k) % D) + D) / (2 * D);
+  function automatic int reflected(int site);
+    return site < 12 ? site : 24 - site;
+  endfunction
+
+  function automatic bit used(int site);
+    for (int k = 0; k < D; k++) begin
+      for (int i = 0; i < 10; i += 5) begin
+        if (reflected(site_of(field(k, i), field(k, i + 1))) == site ||
+            reflected(site_of(field(k, i + 2), field(k, i + 3))) == site) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // index among the used pairs
+  function automatic int slot_of(int site);
+    int count;
+    count = 0;
+    for (int s = 0; s < site; s++) begin
+      if (used(s)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int site_in(int slot);
+    for (int s = 0; s < 12; s++) begin
+      if (used(s) && slot_of(s) == slot) begin
+        return s;
+      end
+    end
+    return 0;
+  endfunction
+
+  localparam int SLOTS = slot_of(12);
+
+  // value times weight, weight in 0 to 8
+  function automatic logic [15:0] scaled(logic [12:0] value, int weight);
+    logic [15:0] result;
+    result = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (weight[i]) begin
+        result = result + (16'(value) << i);
+      end
+    end
+    return result;
   endfunction
 
   // stage valids and gates
@@ -66,32 +131,20 @@ module aloe_green
     );
   end
 
-  // hamilton-adams estimates, in units of 1/16
-  logic [1:0][17:0] horizontal_first;
-  logic [1:0][17:0] vertical_first;
-  logic [1:0]       site_first;
+  logic [1:0] site_first;
 
   always_comb begin
     for (int o = 0; o < 2; o++) begin
-      horizontal_first[o] = 18'({window[2][1 + o], 3'd0}) + 18'({window[2][3 + o], 3'd0}) +
-                            18'({window[2][2 + o], 3'd0}) - 18'({window[2][0 + o], 2'd0}) -
-                            18'({window[2][4 + o], 2'd0});
-      vertical_first[o]   = 18'({window[1][2 + o], 3'd0}) + 18'({window[3][2 + o], 3'd0}) +
-                            18'({window[2][2 + o], 3'd0}) - 18'({window[0][2 + o], 2'd0}) -
-                            18'({window[4][2 + o], 2'd0});
-      site_first[o]       = (1'(o) ^ settings_active.bayer[0]) != (window_row[0] ^ settings_active.bayer[1]);
+      site_first[o] = (1'(o) ^ settings_active.bayer[0]) != (window_row[0] ^ settings_active.bayer[1]);
     end
   end
 
-  // beat and estimates, carried alongside
+  // beat, carried alongside
   logic [LAST:1][10:0]           column;
   logic [LAST:1][11:0]           row;
   logic [LAST:1][BEAT_FLAGS-1:0] flags;
   logic [LAST:1][1:0][11:0]      centre;
   logic [LAST:1][1:0]            green_site;
-  logic [LAST-1:1][1:0][17:0]    horizontal;
-  logic [LAST-1:1][1:0][17:0]    vertical;
-  logic [LAST-1:2][1:0][17:0]    diagonal;
 
   for (genvar s = 1; s <= LAST; s++) begin : g_beat
     logic [10:0]           column_value;
@@ -125,71 +178,63 @@ module aloe_green
     assign green_site[s] = site_value;
   end
 
-  for (genvar s = 1; s < LAST; s++) begin : g_estimate
-    logic [1:0][17:0] horizontal_value;
-    logic [1:0][17:0] vertical_value;
+  // sums of the used sites with their reflections, carried until the codes are near
+  logic [LAST-1:1][SLOTS-1:0][1:0][12:0] pair;
 
-    if (s == 1) begin : g_first
-      always_ff @(posedge stage_clk[s]) begin
-        horizontal_value <= horizontal_first;
-        vertical_value   <= vertical_first;
-      end
-    end else begin : g_next
-      always_ff @(posedge stage_clk[s]) begin
-        horizontal_value <= horizontal[s-1];
-        vertical_value   <= vertical[s-1];
-      end
-    end
+  for (genvar n = 0; n < SLOTS; n++) begin : g_pair
+    localparam int SITE = site_in(n);
+    localparam int X    = SITE % 5;
+    localparam int Y    = SITE / 5;
 
-    assign horizontal[s] = horizontal_value;
-    assign vertical[s]   = vertical_value;
-  end
+    for (genvar s = 1; s < LAST; s++) begin : g_stage
+      logic [1:0][12:0] value;
 
-  for (genvar s = 2; s < LAST; s++) begin : g_diagonal
-    logic [1:0][17:0] diagonal_value;
-
-    if (s == 2) begin : g_first
-      always_ff @(posedge stage_clk[s]) begin
-        for (int o = 0; o < 2; o++) begin
-          diagonal_value[o] <= 18'(($signed({horizontal[1][o][17], horizontal[1][o]}) +
-                                    $signed({vertical[1][o][17], vertical[1][o]})) >>> 1);
+      if (s == 1) begin : g_first
+        always_ff @(posedge stage_clk[s]) begin
+          for (int o = 0; o < 2; o++) begin
+            value[o] <= {1'b0, window[Y][X + o]} + {1'b0, window[4 - Y][4 - X + o]};
+          end
+        end
+      end else begin : g_next
+        always_ff @(posedge stage_clk[s]) begin
+          value <= pair[s-1][n];
         end
       end
-    end else begin : g_next
-      always_ff @(posedge stage_clk[s]) begin
-        diagonal_value <= diagonal[s-1];
-      end
-    end
 
-    assign diagonal[s] = diagonal_value;
+      assign pair[s][n] = value;
+    end
   end
 
   // candidate of every direction, clamped, ready when the codes arrive
   logic [1:0][D-1:0][15:0] candidate;
 
   for (genvar k = 0; k < D; k++) begin : g_candidate
-    localparam int BASE    = base_of(k);
-    localparam int WEIGHT1 = weight1_of(k);
-    localparam int WEIGHT0 = 8 - WEIGHT1;
+    localparam int GREEN_A  = slot_of(reflected(site_of(field(k, 0), field(k, 1))));
+    localparam int GREEN_B  = slot_of(reflected(site_of(field(k, 2), field(k, 3))));
+    localparam int GREEN_F  = field(k, 4);
+    localparam int COLOUR_A = slot_of(reflected(site_of(field(k, 5), field(k, 6))));
+    localparam int COLOUR_B = slot_of(reflected(site_of(field(k, 7), field(k, 8))));
+    localparam int COLOUR_F = field(k, 9);
 
     for (genvar o = 0; o < 2; o++) begin : g_pixel
-      logic signed [17:0] estimate [5];
-      logic signed [22:0] blend;
-      logic signed [19:0] value;
+      logic [15:0]        green_sum;
+      logic [15:0]        colour_sum;
+      logic signed [18:0] doubled;
+      logic signed [17:0] value;
 
-      assign estimate[0] = $signed(horizontal[LAST-1][o]);
-      assign estimate[1] = $signed(diagonal[LAST-1][o]);
-      assign estimate[2] = $signed(vertical[LAST-1][o]);
-      assign estimate[3] = $signed(diagonal[LAST-1][o]);
-      assign estimate[4] = $signed(horizontal[LAST-1][o]);
-
-      assign blend = 23'sd0 + 23'(WEIGHT0) * 23'(estimate[BASE]) + 23'(WEIGHT1) * 23'(estimate[BASE + 1]);
-      assign value = 20'(blend >>> 3);
+      // twice the candidate first, so that the one rounding is the final shift
+      assign green_sum  = scaled(pair[LAST-1][GREEN_A][o], 8 - GREEN_F) +
+                          scaled(pair[LAST-1][GREEN_B][o], GREEN_F);
+      assign colour_sum = scaled(pair[LAST-1][COLOUR_A][o], 8 - COLOUR_F) +
+                          scaled(pair[LAST-1][COLOUR_B][o], COLOUR_F);
+      assign doubled    = $signed({2'b0, green_sum, 1'b0}) + $signed({3'b0, centre[LAST-1][o], 4'd0}) -
+                          $signed({3'b0, colour_sum});
+      assign value      = 18'(doubled >>> 1);
 
       always_ff @(posedge stage_clk[LAST]) begin
-        if (value < 20'sd0) begin
+        if (value < 18'sd0) begin
           candidate[o][k] <= 16'd0;
-        end else if (value > 20'sd65520) begin
+        end else if (value > 18'sd65520) begin
           candidate[o][k] <= 16'd65520;
         end else begin
           candidate[o][k] <= 16'(value);
