@@ -1,15 +1,61 @@
-# hand-off views, each corner's timing in a session of its own; the slow
-# corner's session also writes the abstract, netlist, constraints and gds
+# hand-off views, one session for each corner and mode; the functional slow
+# session also writes the parasitics, abstract, netlist and gds, and each
+# functional session its corner's parasitics
 VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEWS_WORK := $(LAYOUT_DIR)/views_work
 VIEW_CORNERS := slow typ fast
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
-views: $(VIEW_LIBS)
+FUNC_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
 
-$(VIEWS_DIR)/inputs: $(LAYOUT_DIR)/finish.odb FORCE
+# the models must agree with the block's own timing to 10 ps, see check_views.py
+VIEW_TOLERANCE := 0.010
+
+.PHONY: check-views
+
+views: $(FUNC_MODELS) $(SHIFT_MODELS)
+	@$(MAKE) --no-print-directory check-views
+	@ls $(VIEWS_DIR)
+
+$(VIEWS_WORK)/inputs: $(LAYOUT_DIR)/finish.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/finish.odb $(FINAL_GDS) flow/settings.tcl flow/views.tcl \
-	  $(SDC_FUNC) $(PLATFORM_VIEWS) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES) $(RCX_RULES),)
+	  $(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_VIEWS) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES) \
+	  $(SETRC_FILE) $(RCX_RULES),)
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/inputs
-	$(LAYOUT_ENV) VIEW_CORNER=$* $(OPENROAD_EXE) -no_init -no_splash -threads $(STAGE_THREADS) -exit \
-	  flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/$*.log; rm -f $@; exit 1; }
-	@ls $(VIEWS_DIR)/$(DESIGN)_$*.*
+# $(1) corner, $(2) mode, $(3) constraints
+define write_views
+	$(LAYOUT_ENV) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) $(OPENROAD_EXE) -no_init -no_splash \
+	  -threads $(STAGE_THREADS) -exit flow/views.tcl > $(VIEWS_WORK)/$(2)_$(1).log 2>&1 \
+	  || { tail -30 $(VIEWS_WORK)/$(2)_$(1).log; rm -f $@; exit 1; }
+endef
+
+$(FUNC_MODELS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_WORK)/inputs
+	$(call write_views,$*,func,$(SDC_FUNC))
+
+# the shift sessions read the parasitics of the functional ones
+$(SHIFT_MODELS): $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib
+	$(call write_views,$*,shift,$(SDC_SHIFT))
+
+# each model against the block's timing at its corner, and the abstract
+# against the routed die
+CHECK_VIEWS_TIMING = python3 scripts/check_views.py timing --cell $(DESIGN) --tolerance $(VIEW_TOLERANCE)
+
+check-views:
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in func shift; do \
+	    model=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib; \
+	    if [ $$mode = shift ]; then model=$(VIEWS_DIR)/$(DESIGN)_shift_$$corner.lib; fi; \
+	    $(LAYOUT_ENV) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD_EXE) -no_init -no_splash \
+	      -threads $(STAGE_THREADS) -exit scripts/check_views.tcl > $(VIEWS_WORK)/check_$${mode}_$$corner.log 2>&1 \
+	      || { echo "$$mode $$corner: timing failed, see $(VIEWS_WORK)/check_$${mode}_$$corner.log"; failed=1; continue; }; \
+	    $(CHECK_VIEWS_TIMING) --lib $$model --report $(VIEWS_WORK)/ports_$${mode}_$$corner.rpt \
+	      --sdc $(VIEWS_WORK)/ports_$${mode}_$$corner.sdc --title "$$mode $$corner" \
+	      > $(VIEWS_WORK)/check_$${mode}_$$corner.txt || failed=1; \
+	    grep -E '^(worst|FAIL)' $(VIEWS_WORK)/check_$${mode}_$$corner.txt | sed "s/^/$$mode $$corner: /"; \
+	  done; \
+	done; \
+	python3 scripts/check_views.py abstract --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(FINAL_DEF) \
+	  --supply-layer TopMetal1 --obstructed Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --forbidden TopMetal2 \
+	  > $(VIEWS_WORK)/check_abstract.txt || failed=1; \
+	sed 's/^/abstract: /' $(VIEWS_WORK)/check_abstract.txt; \
+	if [ $$failed = 0 ]; then echo "check-views: PASSED"; else echo "check-views: FAILED"; exit 1; fi
