@@ -10,7 +10,7 @@ SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(
 # the models must agree with the block's own timing to 10 ps, see check_views.py
 VIEW_TOLERANCE := 0.010
 
-.PHONY: check-views
+.PHONY: check-views views-cases
 
 views: $(FUNC_MODELS) $(SHIFT_MODELS)
 	@$(MAKE) --no-print-directory check-views
@@ -59,3 +59,22 @@ check-views:
 	  > $(VIEWS_WORK)/check_abstract.txt || failed=1; \
 	sed 's/^/abstract: /' $(VIEWS_WORK)/check_abstract.txt; \
 	if [ $$failed = 0 ]; then echo "check-views: PASSED"; else echo "check-views: FAILED"; exit 1; fi
+
+# each bad case must make the check fail for its own reason
+views-cases:
+	@mkdir -p $(VIEWS_WORK)
+	@$(CHECK_VIEWS_TIMING) --lib tests/cases/views_bad_model.lib --report tests/cases/views_ports.rpt \
+	  --sdc tests/cases/views_ports.sdc --title "bad model" > $(VIEWS_WORK)/case_bad_model.txt; \
+	if grep -q '^FAIL map_in_sof: setup off' $(VIEWS_WORK)/case_bad_model.txt \
+	  && grep -q '^FAIL mv_sof: setup missing' $(VIEWS_WORK)/case_bad_model.txt; then \
+	  grep '^FAIL ' $(VIEWS_WORK)/case_bad_model.txt | sed 's|^|tests/cases/views_bad_model.lib: |'; \
+	else \
+	  echo "tests/cases/views_bad_model.lib: not caught"; cat $(VIEWS_WORK)/case_bad_model.txt; exit 1; \
+	fi
+	@$(CHECK_VIEWS_TIMING) --lib tests/cases/views_bad_model.lib --report tests/cases/views_cut_report.rpt \
+	  --sdc tests/cases/views_ports.sdc --title "cut report" > $(VIEWS_WORK)/case_cut_report.txt; \
+	if grep -q '^FAIL cannot parse' $(VIEWS_WORK)/case_cut_report.txt; then \
+	  grep '^FAIL ' $(VIEWS_WORK)/case_cut_report.txt | sed 's|^|tests/cases/views_cut_report.rpt: |'; \
+	else \
+	  echo "tests/cases/views_cut_report.rpt: not caught"; cat $(VIEWS_WORK)/case_cut_report.txt; exit 1; \
+	fi
