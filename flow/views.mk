@@ -78,3 +78,9 @@ views-cases:
 	else \
 	  echo "tests/cases/views_cut_report.rpt: not caught"; cat $(VIEWS_WORK)/case_cut_report.txt; exit 1; \
 	fi
+
+# the macro table of the memory map, from the final def and netlist
+.PHONY: memory-map
+memory-map: $(VIEWS_DIR)/$(DESIGN)_slow.lib
+	python3 scripts/memory_map.py --def $(FINAL_DEF) --netlist $(VIEWS_DIR)/$(DESIGN).v --lef $(MACRO_LEFS) \
+	  --update doc/memory_map.rst
