@@ -301,23 +301,23 @@ package aloe_dms_model_pkg;
       vector_miss_row[y] = set.map_en && (!vectors_used || !vector_ok[y * vector_rows(set.height) + y / 16]);
     endfunction
 
-    function int green_value(int x, int y);
+    function int candidate(int x, int y, int k);
       int gh;
       int gv;
       int gd;
       int b[5];
-      int k;
-      int candidate;
-      if (site(x, y) == 1) return 16 * pixel(x, y);
       gh = 8 * (window(x, y, 2, 1) + window(x, y, 2, 3) + window(x, y, 2, 2)) -
            4 * (window(x, y, 2, 0) + window(x, y, 2, 4));
       gv = 8 * (window(x, y, 1, 2) + window(x, y, 3, 2) + window(x, y, 2, 2)) -
            4 * (window(x, y, 0, 2) + window(x, y, 4, 2));
       gd = (gh + gv) >>> 1;
       b = '{gh, gd, gv, gd, gh};
-      k = code[y * set.width + x];
-      candidate = (weight0[k] * b[base[k]] + weight1[k] * b[base[k] + 1]) >>> 3;
-      return clamp(candidate, 0, 65520);
+      return clamp((weight0[k] * b[base[k]] + weight1[k] * b[base[k] + 1]) >>> 3, 0, 65520);
+    endfunction
+
+    function int green_value(int x, int y);
+      if (site(x, y) == 1) return 16 * pixel(x, y);
+      return candidate(x, y, code[y * set.width + x]);
     endfunction
 
     function int pair_average(int g, int d1, int d2);

@@ -39,10 +39,267 @@ module aloe_dms_model_check;
     return model.code[y * model.set.width + x];
   endfunction
 
+  // property checks
+  localparam real PI = 3.14159265358979323846;
+  int property_failures = 0;
+  int random_state = 32'h1234_5678;
+
+  // xorshift, so that both simulators draw the same noise
+  function automatic int next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >>> 17;
+    random_state ^= random_state << 5;
+    return random_state & 32'h7fff_ffff;
+  endfunction
+
+  function automatic real near_gaussian(real sigma);
+    real sum;
+    sum = 0.0;
+    for (int i = 0; i < 4; i++) sum += real'(next_random() % 65536) / 65536.0 - 0.5;
+    return sum * sigma * 1.7320508;
+  endfunction
+
+  // 0 red, 1 green, 2 blue
+  function automatic int colour_of(int x, int y, int bayer);
+    int u;
+    int v;
+    u = (x ^ bayer) & 1;
+    v = (y ^ (bayer >> 1)) & 1;
+    if (u == 0 && v == 0) return 0;
+    if (u == 1 && v == 1) return 2;
+    return 1;
+  endfunction
+
+  function automatic int round_real(real value);
+    return int'($floor(value + 0.5));
+  endfunction
+
+  function automatic real magnitude(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic real clamp_real(real value, real low, real high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  task automatic report(string name, int failed, int cases);
+    $display("CHECK %s: %s, %0d of %0d failed", name, failed == 0 ? "PASS" : "FAIL", failed, cases);
+    property_failures += failed;
+  endtask
+
+  // A straight edge through the centre at theta(k), rising over two pixels, in every phase and for
+  // several colour pairs, each both ways round: direction k alone has the smallest score.
+  task automatic check_edges(int count, real rise);
+    int low[4][3] = '{'{0, 0, 0}, '{800, 800, 800}, '{3500, 1800, 400}, '{2000, 600, 2000}};
+    int high[4][3] = '{'{4095, 4095, 4095}, '{3000, 3000, 3000}, '{300, 1200, 2900}, '{2000, 3400, 2000}};
+    int centres[2][2] = '{'{4, 4}, '{5, 4}};
+    int failed;
+    int cases;
+    int shown;
+    failed = 0;
+    cases = 0;
+    shown = 0;
+    for (int k = 0; k < count; k++)
+      for (int bayer = 0; bayer < 4; bayer++)
+        for (int pair = 0; pair < 4; pair++)
+          for (int swap = 0; swap < 2; swap++)
+            foreach (centres[n]) begin
+              aloe_dms_model model;
+              settings_t s;
+              int image[];
+              int score[];
+              real c;
+              real sn;
+              int best;
+              int cx;
+              int cy;
+              bit alone;
+              c = $cos(PI * k / count);
+              sn = $sin(PI * k / count);
+              cx = centres[n][0];
+              cy = centres[n][1];
+              s = plain(10, 9);
+              s.bayer = bayer;
+              image = new[10 * 9];
+              for (int y = 0; y < 9; y++)
+                for (int x = 0; x < 10; x++) begin
+                  real d;
+                  real a;
+                  real b;
+                  int colour;
+                  colour = colour_of(x, y, bayer);
+                  a = swap ? high[pair][colour] : low[pair][colour];
+                  b = swap ? low[pair][colour] : high[pair][colour];
+                  d = c * (y - cy) - sn * (x - cx);
+                  image[y * 10 + x] = round_real(a + (b - a) * clamp_real(0.5 + d / rise, 0.0, 1.0));
+                end
+              model = new(count);
+              model.start(s, image);
+              score = new[count];
+              model.scores(cx, cy, score);
+              best = model.lowest(score);
+              alone = best == k;
+              for (int j = 0; j < count; j++)
+                if (j != k && score[j] <= score[k]) alone = 0;
+              cases++;
+              if (!alone) begin
+                failed++;
+                if (shown < 4) begin
+                  $display("  edge D=%0d k=%0d bayer %0d centre (%0d,%0d) pair %0d swap %0d: best %0d scores %0d, k scores %0d",
+                           count, k, bayer, cx, cy, pair, swap, best, score[best], score[k]);
+                  shown++;
+                end
+              end
+            end
+    report($sformatf("edge D=%0d", count), failed, cases);
+  endtask
+
+  // flat field with independent noise: every direction's mean score within 1/16 of every other's
+  task automatic check_noise(int count);
+    aloe_dms_model model;
+    settings_t s;
+    int image[];
+    int score[];
+    real total[];
+    real low;
+    real high;
+    int windows;
+    int failed;
+    model = new(count);
+    total = new[count];
+    score = new[count];
+    windows = 0;
+    random_state = 32'h1234_5678;
+    for (int frame = 0; frame < 2; frame++) begin
+      s = plain(64, 64);
+      s.bayer = frame;
+      image = new[64 * 64];
+      foreach (image[i]) image[i] = round_real(2048.0 + near_gaussian(200.0));
+      model.start(s, image);
+      for (int y = 2; y < 62; y++)
+        for (int x = 2; x < 62; x++) begin
+          model.scores(x, y, score);
+          for (int k = 0; k < count; k++) total[k] += score[k];
+          windows++;
+        end
+    end
+    low = total[0];
+    high = total[0];
+    foreach (total[k]) begin
+      if (total[k] < low) low = total[k];
+      if (total[k] > high) high = total[k];
+    end
+    failed = 0;
+    for (int k = 0; k < count; k++)
+      if (total[k] - low > low / 16.0) begin
+        failed++;
+        $display("  noise D=%0d k=%0d mean %0.2f, lowest mean %0.2f", count, k, total[k] / windows, low / windows);
+      end
+    $display("  noise D=%0d: means %0.2f to %0.2f over %0d windows", count, low / windows, high / windows, windows);
+    report($sformatf("noise D=%0d", count), failed, count);
+  endtask
+
+  // period-8 grating along each direction: its own green candidate beats the perpendicular one's
+  task automatic check_grating(int count);
+    real phases[4] = '{0.0, 1.5, 3.0, 5.25};
+    int failed;
+    int cases;
+    failed = 0;
+    cases = 0;
+    for (int k = 0; k < count; k++)
+      for (int bayer = 0; bayer < 4; bayer++) begin
+        real own;
+        real across;
+        int centres;
+        int perpendicular;
+        real c;
+        real sn;
+        perpendicular = (k + count / 2) % count;
+        c = $cos(PI * k / count);
+        sn = $sin(PI * k / count);
+        own = 0.0;
+        across = 0.0;
+        centres = 0;
+        foreach (phases[n]) begin
+          aloe_dms_model model;
+          settings_t s;
+          int image[];
+          real truth[];
+          s = plain(24, 16);
+          s.bayer = bayer;
+          image = new[24 * 16];
+          truth = new[24 * 16];
+          for (int y = 0; y < 16; y++)
+            for (int x = 0; x < 24; x++) begin
+              truth[y * 24 + x] = 2048.0 + 1000.0 * $cos(2.0 * PI * (c * y - sn * x + phases[n]) / 8.0);
+              image[y * 24 + x] = round_real(truth[y * 24 + x]);
+            end
+          model = new(count);
+          model.start(s, image);
+          for (int y = 0; y < 16; y++)
+            for (int x = 0; x < 24; x++)
+              if (colour_of(x, y, bayer) != 1) begin
+                own += magnitude(model.candidate(x, y, k) - 16.0 * truth[y * 24 + x]);
+                across += magnitude(model.candidate(x, y, perpendicular) - 16.0 * truth[y * 24 + x]);
+                centres++;
+              end
+        end
+        cases++;
+        if (!(own < across)) begin
+          failed++;
+          $display("  grating D=%0d k=%0d bayer %0d: mean error %0.2f against %0.2f for k=%0d, in 1/16", count, k,
+                   bayer, own / centres, across / centres, perpendicular);
+        end
+      end
+    report($sformatf("grating D=%0d", count), failed, cases);
+  endtask
+
+  // images constant along rows (columns): the 0 (90) degree candidate is exactly 16 v(0, 0)
+  task automatic check_constant(int count);
+    int failed;
+    int cases;
+    failed = 0;
+    cases = 0;
+    for (int bayer = 0; bayer < 4; bayer++)
+      for (int along = 0; along < 2; along++) begin
+        aloe_dms_model model;
+        settings_t s;
+        int image[];
+        int values[];
+        int k;
+        k = along ? count / 2 : 0;
+        s = plain(24, 16);
+        s.bayer = bayer;
+        image = new[24 * 16];
+        values = new[24];
+        foreach (values[i]) values[i] = next_random() % 4096;
+        for (int y = 0; y < 16; y++)
+          for (int x = 0; x < 24; x++)
+            image[y * 24 + x] = along ? values[x] : values[y];
+        model = new(count);
+        model.start(s, image);
+        for (int y = 0; y < 16; y++)
+          for (int x = 0; x < 24; x++)
+            if (colour_of(x, y, bayer) != 1) begin
+              cases++;
+              if (model.candidate(x, y, k) != 16 * image[y * 24 + x]) begin
+                failed++;
+                if (failed <= 4)
+                  $display("  constant D=%0d k=%0d bayer %0d (%0d,%0d): candidate %0d, expected %0d", count, k,
+                           bayer, x, y, model.candidate(x, y, k), 16 * image[y * 24 + x]);
+              end
+            end
+      end
+    report($sformatf("constant D=%0d", count), failed, cases);
+  endtask
+
   initial begin
     aloe_dms_model model;
     settings_t s;
     int image[];
+    int values[3] = '{4, 8, 12};
 
     // direction tables
     model = new(8);
@@ -213,7 +470,16 @@ module aloe_dms_model_check;
     expect_int("80 wide inside", int'(model.map_out[1][15:0]), 'h5555);
     expect_int("80 wide outside", int'(model.map_out[1][63:16] == 0), 1);
 
-    $display("%0d model checks failed", failures);
+    // direction properties at each accepted DIRECTIONS value
+    foreach (values[i]) begin
+      check_edges(values[i], 2.0);
+      check_noise(values[i]);
+      check_grating(values[i]);
+      check_constant(values[i]);
+    end
+
+    $display("%0d model checks and %0d property cases failed", failures, property_failures);
+    failures += property_failures;
     if (failures == 0)
       $display("BENCH PASS");
     else
