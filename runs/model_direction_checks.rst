@@ -58,3 +58,102 @@ the horizontal and vertical estimates, so neither is better on the other's
 grating. The noise floor and the constant images hold, because every basic
 gradient has five equal differences and the 0 and 90 degree candidates are
 the Hamilton-Adams estimates.
+
+Model to the revised sections
+-----------------------------
+
+The model now builds the terms of every direction and its green and
+centre-colour sites from the rules of the two sections, in its own code with
+``$cos`` and ``$sin``, and never reads the generated tables. Floors and exact
+ties are taken with a slack of 1e-9, so that 45 and 135 degrees cross columns
+and 90 degrees meets the first green diagonal, as they do exactly. The
+scores are the sums of the 9 weighted terms shifted right by 6, and each
+green candidate is the specification's ``clamp(G + ((16 v(0, 0) - C) >>> 1),
+0, 65520)``.
+
+The check adds a ``tables`` line for each D, which looks up every term of the
+model (sites, fraction and weight) and every green entry in
+``rtl/aloe_direction_pkg.sv``. It also holds the figures that the
+specification gives for edges that rise over one pixel (40,104 against 42,588
+at D = 8, 26,552 against 47,027 at D = 12, reproduced exactly) and runs the
+edge check at D = 4 with that rise. The hand-worked impulse codes and the
+map-step threshold were worked again for the new scores: the scores at (9, 4)
+are 16,380, 30,776, 16,380, 18,939, 32,760, 18,939, 16,380 and 30,776, so the
+map code 1 is taken from ``T_MAP`` = 14,396 on::
+
+  CHECK tables D=4: PASS, 0 of 40 failed
+  CHECK tables D=8: PASS, 0 of 80 failed
+  CHECK tables D=12: PASS, 0 of 120 failed
+  CHECK edge D=4 rise 1: PASS, 0 of 256 failed
+  CHECK edge D=4 rise 2: PASS, 0 of 256 failed
+    noise D=4: means 8082.04 to 8130.19 over 7200 windows
+  CHECK noise D=4: PASS, 0 of 4 failed
+  CHECK grating D=4: PASS, 0 of 16 failed
+  CHECK constant D=4: PASS, 0 of 1536 failed
+  CHECK edge D=8 rise 2: PASS, 0 of 512 failed
+    noise D=8: means 8082.04 to 8207.70 over 7200 windows
+  CHECK noise D=8: PASS, 0 of 8 failed
+  CHECK grating D=8: PASS, 0 of 32 failed
+  CHECK constant D=8: PASS, 0 of 1536 failed
+  CHECK edge D=12 rise 2: PASS, 0 of 768 failed
+    noise D=12: means 8082.04 to 8220.89 over 7200 windows
+  CHECK noise D=12: PASS, 0 of 12 failed
+  CHECK grating D=12: PASS, 0 of 48 failed
+  CHECK constant D=12: PASS, 0 of 1536 failed
+  0 model checks and 0 property cases failed
+  BENCH PASS
+
+The simulator prints the same lines.
+
+==============  ======================  ======================
+Check           Blended model           Revised model
+==============  ======================  ======================
+edge            768 of 1,536 failed     0 of 1,792 failed
+noise           pass                    pass
+grating         24 of 96 failed         0 of 96 failed
+constant        pass                    pass
+tables          not available           0 of 240 failed
+==============  ======================  ======================
+
+Term order in the tables
+------------------------
+
+The sets of terms agree for every direction, but 4 directions at D = 8 and 8
+at D = 12 list them in another order than the model. In each of them the two
+terms with ``p`` at the centre tie on both distances and on ``x`` and ``y``,
+and the specification orders ``e = +1`` first, where the package has the
+``e = -1`` term first. The sum does not depend on the order, and the ninth
+term is not decided by ``e`` at any D value, so the arithmetic is the same. The
+check reports the order and does not fail on it. The order should be mended
+in ``scripts/direction_terms.py`` or the rule in the specification, so that a
+future D value cannot pick a different ninth term.
+
+The midpoint that orders the candidates was taken halfway to the point that
+the interpolation gives (the sites weighted by their eighths). Taken halfway
+to the exact point on the line instead, every D value gives the same sets.
+
+Bad inputs
+----------
+
+Each check was run once on a copy of the model with one fault, built from
+the same check file (scratch copies, not kept):
+
+=========================================  ============================================================
+Fault                                      Failing lines
+=========================================  ============================================================
+every weight 32                            ``tables D=8`` (36 of 80), ``tables D=12`` (72 of 120),
+                                           ``noise D=8`` (4 of 8), ``noise D=12`` (4 of 12), sharp
+                                           edge scores, map step
+slope sign inverted                        ``edge`` at every D (128 of 256 at D = 4, 384 of 512 at D = 8,
+                                           640 of 768 at D = 12), every ``tables`` line, impulse codes
+centre-colour site transposed              ``grating`` (8 of 16, 8 of 32, 16 of 48) and ``constant``
+(``(dy, dx)``)                             (1,536 of 1,536 at every D)
+fraction rounded down, not to nearest      ``tables D=8`` and ``D=12``, sharp edge scores
+=========================================  ============================================================
+
+The green fraction applied the wrong way round (``fg`` to ``ga`` and
+``8 - fg`` to ``gb``) passed every property: the perpendicular candidate is
+still far worse on the grating. Only the green tables and the testbench's
+bit-exact comparison with the RTL hold that arithmetic. A weight error alone
+does not move an edge's best direction either, and is caught by the noise
+and tables lines.

@@ -78,13 +78,13 @@ done
 
 # the model against its hand-worked pixels
 verilator --binary --timing -j 4 -Wno-fatal --top-module aloe_dms_model_check -Mdir "$out/model" \
-  tb/aloe_dms_model.sv tb/aloe_dms_model_check.sv > "$out/model_build.log" 2>&1 \
+  rtl/aloe_direction_pkg.sv tb/aloe_dms_model.sv tb/aloe_dms_model_check.sv > "$out/model_build.log" 2>&1 \
   || { tail -n 20 "$out/model_build.log"; exit 1; }
 run "$out/model/Valoe_dms_model_check" model_check
 
 # the simulator, through the project's own target and hook
 echo "+check=model" > "$out/model_runs.txt"
-BENCH_TOP=aloe_dms_model_check BENCH_SOURCES="tb/aloe_dms_model.sv tb/aloe_dms_model_check.sv" \
+BENCH_TOP=aloe_dms_model_check BENCH_SOURCES="rtl/aloe_direction_pkg.sv tb/aloe_dms_model.sv tb/aloe_dms_model_check.sv" \
   PIX_PERIOD=$period THREADS=4 tools/bench.sh "$out/simulator_model" "$out/model_runs.txt" || failed=1
 make --no-print-directory bench THREADS=4 > "$out/simulator.log" 2>&1 || failed=1
 grep -E '^test=' "$out/simulator.log"

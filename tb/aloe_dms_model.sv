@@ -13,6 +13,47 @@ package aloe_dms_model_pkg;
     int t_left;
   } settings_t;
 
+  // a score term: w * |8 p - ((8 - f) a + f b)|, offsets from the centre
+  typedef struct {
+    int px;
+    int py;
+    int ax;
+    int ay;
+    int bx;
+    int by;
+    int f;
+    int w;
+  } term_t;
+
+  // green sites ga / gb at fg eighths and centre-colour sites ca / cb at fc, positive side
+  typedef struct {
+    int gax;
+    int gay;
+    int gbx;
+    int gby;
+    int fg;
+    int cax;
+    int cay;
+    int cbx;
+    int cby;
+    int fc;
+  } green_t;
+
+  typedef struct {
+    real perpendicular;
+    real along;
+    int x;
+    int y;
+    int e;
+    term_t term;
+  } term_candidate_t;
+
+  localparam int TERMS = 9;
+  localparam real PI = 3.14159265358979323846;
+
+  // slack for rounding in floor and in comparisons of exact ties
+  localparam real TOLERANCE = 1.0e-9;
+
   // register fields
   localparam bit [7:0] ADDR_ID = 8'h00;
   localparam bit [7:0] ADDR_CONTROL = 8'h01;
@@ -139,9 +180,8 @@ package aloe_dms_model_pkg;
     int vector_miss_rows;
 
     // direction tables
-    int base[];
-    int weight0[];
-    int weight1[];
+    term_t terms[];
+    green_t greens[];
     int nearest[];
 
     function new(int count);
@@ -149,20 +189,190 @@ package aloe_dms_model_pkg;
       make_tables();
     endfunction
 
+    static function int floor_real(real value);
+      return int'($floor(value + TOLERANCE));
+    endfunction
+
+    static function int eighths(real fraction);
+      return int'($floor(8.0 * fraction + 0.5 + TOLERANCE));
+    endfunction
+
+    static function int noise_weight(int f);
+      return int'($floor(32.0 / $sqrt(real'(64 + (8 - f) * (8 - f) + f * f) / 128.0) + 0.5));
+    endfunction
+
+    static function bit in_window(int x, int y);
+      return x >= -2 && x <= 2 && y >= -2 && y <= 2;
+    endfunction
+
+    static function bit ordered_before(term_candidate_t a, term_candidate_t b);
+      if (a.perpendicular < b.perpendicular - TOLERANCE) return 1;
+      if (a.perpendicular > b.perpendicular + TOLERANCE) return 0;
+      if (a.along < b.along - TOLERANCE) return 1;
+      if (a.along > b.along + TOLERANCE) return 0;
+      if (a.x != b.x) return a.x < b.x;
+      if (a.y != b.y) return a.y < b.y;
+      return a.e > b.e;
+    endfunction
+
+    static function bit same_pair(term_t a, term_t b);
+      return (a.px == b.px && a.py == b.py && a.ax == b.ax && a.ay == b.ay) ||
+             (a.px == b.ax && a.py == b.ay && a.ax == b.px && a.ay == b.py);
+    endfunction
+
+    // the terms of direction k, nearest its line first
+    function void direction_terms(int k);
+      real c;
+      real s;
+      real t;
+      bit across;
+      term_candidate_t found[$];
+      term_t taken[$];
+      c = $cos(PI * k / directions);
+      s = $sin(PI * k / directions);
+      across = (c < 0 ? -c : c) >= (s < 0 ? -s : s) - TOLERANCE;
+      t = across ? s / c : c / s;
+      for (int x = -2; x <= 2; x++)
+        for (int y = -2; y <= 2; y++)
+          for (int e = 1; e >= -1; e -= 2) begin
+            term_candidate_t entry;
+            term_t term;
+            int m;
+            int f;
+            real qx;
+            real qy;
+            m = floor_real(e * t);
+            f = eighths(e * t - m);
+            if (f == 8) begin
+              m++;
+              f = 0;
+            end
+            term.px = x;
+            term.py = y;
+            term.f = f;
+            term.w = noise_weight(f);
+            if (across) begin
+              term.ax = x + 2 * e;
+              term.ay = y + 2 * m;
+              term.bx = term.ax;
+              term.by = f == 0 ? term.ay : term.ay + 2;
+            end else begin
+              term.ax = x + 2 * m;
+              term.ay = y + 2 * e;
+              term.bx = f == 0 ? term.ax : term.ax + 2;
+              term.by = term.ay;
+            end
+            if (!in_window(term.ax, term.ay) || !in_window(term.bx, term.by)) continue;
+
+            // the midpoint between p and the interpolated point
+            qx = ((8 - f) * term.ax + f * term.bx) / 8.0;
+            qy = ((8 - f) * term.ay + f * term.by) / 8.0;
+            entry.perpendicular = -s * (x + qx) / 2.0 + c * (y + qy) / 2.0;
+            entry.perpendicular *= entry.perpendicular;
+            entry.along = c * (x + qx) / 2.0 + s * (y + qy) / 2.0;
+            entry.along *= entry.along;
+            entry.x = x;
+            entry.y = y;
+            entry.e = e;
+            entry.term = term;
+            begin
+              int place;
+              place = found.size();
+              while (place > 0 && ordered_before(entry, found[place - 1])) place--;
+              found.insert(place, entry);
+            end
+          end
+      foreach (found[i]) begin
+        bit repeated;
+        if (taken.size() == TERMS) break;
+        repeated = 0;
+        if (found[i].term.f == 0)
+          foreach (taken[j])
+            if (taken[j].f == 0 && same_pair(taken[j], found[i].term)) repeated = 1;
+        if (!repeated) taken.push_back(found[i].term);
+      end
+      if (taken.size() != TERMS) $fatal(1, "direction %0d of %0d has %0d terms", k, directions, taken.size());
+      foreach (taken[i]) terms[k * TERMS + i] = taken[i];
+    endfunction
+
+    // green and centre-colour sites where the line through the centre meets them
+    function void green_sites(int k);
+      real c;
+      real s;
+      real r;
+      real t;
+      int m;
+      int f;
+      green_t g;
+      c = $cos(PI * k / directions);
+      s = $sin(PI * k / directions);
+      if ((c + s < 0 ? -(c + s) : c + s) >= (c - s < 0 ? -(c - s) : c - s) - TOLERANCE) begin
+        r = s / (c + s);
+        m = floor_real(r);
+        f = eighths(r - m);
+        if (f == 8) begin
+          m++;
+          f = 0;
+        end
+        g.gax = 1 - m;
+        g.gay = m;
+        g.gbx = -m;
+        g.gby = m + 1;
+      end else begin
+        r = -s / (c - s);
+        m = floor_real(r);
+        f = eighths(r - m);
+        if (f == 8) begin
+          m++;
+          f = 0;
+        end
+        g.gax = 1 - m;
+        g.gay = -m;
+        g.gbx = -m;
+        g.gby = -m - 1;
+      end
+      g.fg = f;
+      if (f == 0) begin
+        g.gbx = g.gax;
+        g.gby = g.gay;
+      end
+      if ((c < 0 ? -c : c) >= (s < 0 ? -s : s) - TOLERANCE) begin
+        t = s / c;
+        m = floor_real(t);
+        f = eighths(t - m);
+        if (f == 8) begin
+          m++;
+          f = 0;
+        end
+        g.cax = 2;
+        g.cay = 2 * m;
+        g.cbx = 2;
+        g.cby = f == 0 ? 2 * m : 2 * m + 2;
+      end else begin
+        t = c / s;
+        m = floor_real(t);
+        f = eighths(t - m);
+        if (f == 8) begin
+          m++;
+          f = 0;
+        end
+        g.cax = 2 * m;
+        g.cay = 2;
+        g.cbx = f == 0 ? 2 * m : 2 * m + 2;
+        g.cby = 2;
+      end
+      g.fc = f;
+      greens[k] = g;
+    endfunction
+
     function void make_tables();
-      int d;
-      d = directions;
-      base = new[d];
-      weight0 = new[d];
-      weight1 = new[d];
-      nearest = new[d];
-      for (int k = 0; k < d; k++) begin
-        int r;
-        base[k] = floor_div(4 * k, d);
-        r = floor_mod(4 * k, d);
-        weight1[k] = floor_div(16 * r + d, 2 * d);
-        weight0[k] = 8 - weight1[k];
-        nearest[k] = floor_mod(floor_div(8 * k + d, 2 * d), 4);
+      terms = new[directions * TERMS];
+      greens = new[directions];
+      nearest = new[directions];
+      for (int k = 0; k < directions; k++) begin
+        direction_terms(k);
+        green_sites(k);
+        nearest[k] = floor_mod(floor_div(8 * k + directions, 2 * directions), 4);
       end
     endfunction
 
@@ -201,31 +411,24 @@ package aloe_dms_model_pkg;
       return 1;
     endfunction
 
-    function int window(int x, int y, int j, int i);
-      return pixel(x - 2 + i, y - 2 + j);
-    endfunction
-
-    function void gradients(int x, int y, output int g[5]);
-      int w[5][5];
-      for (int j = 0; j < 5; j++)
-        for (int i = 0; i < 5; i++)
-          w[j][i] = window(x, y, j, i);
-      g[0] = absolute(w[2][0] - w[2][2]) + absolute(w[2][2] - w[2][4]) + absolute(w[1][1] - w[1][3]) +
-             absolute(w[2][1] - w[2][3]) + absolute(w[3][1] - w[3][3]);
-      g[1] = absolute(w[0][0] - w[2][2]) + absolute(w[2][2] - w[4][4]) + absolute(w[1][1] - w[3][3]) +
-             absolute(w[1][0] - w[3][2]) + absolute(w[1][2] - w[3][4]);
-      g[2] = absolute(w[0][2] - w[2][2]) + absolute(w[2][2] - w[4][2]) + absolute(w[1][1] - w[3][1]) +
-             absolute(w[1][2] - w[3][2]) + absolute(w[1][3] - w[3][3]);
-      g[3] = absolute(w[0][4] - w[2][2]) + absolute(w[2][2] - w[4][0]) + absolute(w[1][3] - w[3][1]) +
-             absolute(w[1][4] - w[3][2]) + absolute(w[1][2] - w[3][0]);
-      g[4] = g[0];
+    function int at(int x, int y, int dx, int dy);
+      return pixel(x + dx, y + dy);
     endfunction
 
     function void scores(int x, int y, ref int score[]);
-      int g[5];
-      gradients(x, y, g);
-      for (int k = 0; k < directions; k++)
-        score[k] = weight0[k] * g[base[k]] + weight1[k] * g[base[k] + 1];
+      for (int k = 0; k < directions; k++) begin
+        longint sum;
+        sum = 0;
+        for (int i = 0; i < TERMS; i++) begin
+          term_t term;
+          int difference;
+          term = terms[k * TERMS + i];
+          difference = 8 * at(x, y, term.px, term.py) - ((8 - term.f) * at(x, y, term.ax, term.ay) +
+                                                         term.f * at(x, y, term.bx, term.by));
+          sum += term.w * absolute(difference);
+        end
+        score[k] = int'(sum >> 6);
+      end
     endfunction
 
     function int lowest(ref int score[]);
@@ -302,17 +505,15 @@ package aloe_dms_model_pkg;
     endfunction
 
     function int candidate(int x, int y, int k);
-      int gh;
-      int gv;
-      int gd;
-      int b[5];
-      gh = 8 * (window(x, y, 2, 1) + window(x, y, 2, 3) + window(x, y, 2, 2)) -
-           4 * (window(x, y, 2, 0) + window(x, y, 2, 4));
-      gv = 8 * (window(x, y, 1, 2) + window(x, y, 3, 2) + window(x, y, 2, 2)) -
-           4 * (window(x, y, 0, 2) + window(x, y, 4, 2));
-      gd = (gh + gv) >>> 1;
-      b = '{gh, gd, gv, gd, gh};
-      return clamp((weight0[k] * b[base[k]] + weight1[k] * b[base[k] + 1]) >>> 3, 0, 65520);
+      green_t g;
+      int green_sum;
+      int colour_sum;
+      g = greens[k];
+      green_sum = (8 - g.fg) * (at(x, y, g.gax, g.gay) + at(x, y, -g.gax, -g.gay)) +
+                  g.fg * (at(x, y, g.gbx, g.gby) + at(x, y, -g.gbx, -g.gby));
+      colour_sum = (8 - g.fc) * (at(x, y, g.cax, g.cay) + at(x, y, -g.cax, -g.cay)) +
+                   g.fc * (at(x, y, g.cbx, g.cby) + at(x, y, -g.cbx, -g.cby));
+      return clamp(green_sum + ((16 * at(x, y, 0, 0) - colour_sum) >>> 1), 0, 65520);
     endfunction
 
     function int green_value(int x, int y);

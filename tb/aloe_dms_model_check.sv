@@ -41,6 +41,8 @@ module aloe_dms_model_check;
 
   // property checks
   localparam real PI = 3.14159265358979323846;
+  typedef int int_array_t[];
+
   int property_failures = 0;
   int random_state = 32'h1234_5678;
 
@@ -89,6 +91,116 @@ module aloe_dms_model_check;
     property_failures += failed;
   endtask
 
+  function automatic int table_value(int count, int k, int term, int field);
+    case (count)
+      4: return aloe_direction_pkg::GRADIENT_4[k][term][field];
+      8: return aloe_direction_pkg::GRADIENT_8[k][term][field];
+      default: return aloe_direction_pkg::GRADIENT_12[k][term][field];
+    endcase
+  endfunction
+
+  function automatic int green_table_value(int count, int k, int field);
+    case (count)
+      4: return aloe_direction_pkg::GREEN_4[k][field];
+      8: return aloe_direction_pkg::GREEN_8[k][field];
+      default: return aloe_direction_pkg::GREEN_12[k][field];
+    endcase
+  endfunction
+
+  // Every term with its sites, fraction and weight, and every green entry. The order of the terms
+  // is only reported, because the sum does not depend on it.
+  task automatic check_tables(int count);
+    aloe_dms_model model;
+    int failed;
+    int cases;
+    int reordered;
+    model = new(count);
+    failed = 0;
+    cases = 0;
+    reordered = 0;
+    for (int k = 0; k < count; k++) begin
+      green_t g;
+      int green_fields[10];
+      bit moved;
+      moved = 0;
+      for (int i = 0; i < TERMS; i++) begin
+        term_t t;
+        int fields[8];
+        int place;
+        t = model.terms[k * TERMS + i];
+        fields = '{t.px, t.py, t.ax, t.ay, t.bx, t.by, t.f, t.w};
+        place = -1;
+        for (int j = 0; j < TERMS && place < 0; j++) begin
+          bit same;
+          same = 1;
+          foreach (fields[n])
+            if (fields[n] != table_value(count, k, j, n)) same = 0;
+          if (same) place = j;
+        end
+        cases++;
+        if (place < 0) begin
+          failed++;
+          $display("  tables D=%0d k=%0d: model term (%0d,%0d) : (%0d,%0d) / (%0d,%0d) @ %0d, %0d is not in the package",
+                   count, k, t.px, t.py, t.ax, t.ay, t.bx, t.by, t.f, t.w);
+        end else if (place != i) begin
+          moved = 1;
+        end
+      end
+      if (moved) begin
+        reordered++;
+        $display("  tables D=%0d k=%0d: the same terms in another order", count, k);
+      end
+      g = model.greens[k];
+      green_fields = '{g.gax, g.gay, g.gbx, g.gby, g.fg, g.cax, g.cay, g.cbx, g.cby, g.fc};
+      cases++;
+      foreach (green_fields[n])
+        if (green_fields[n] != green_table_value(count, k, n)) begin
+          failed++;
+          $display("  tables D=%0d k=%0d green: model (%0d,%0d) / (%0d,%0d) @ %0d, (%0d,%0d) / (%0d,%0d) @ %0d, field %0d is %0d in the package",
+                   count, k, g.gax, g.gay, g.gbx, g.gby, g.fg, g.cax, g.cay, g.cbx, g.cby, g.fc, n,
+                   green_table_value(count, k, n));
+          break;
+        end
+    end
+    report($sformatf("tables D=%0d", count), failed, cases);
+    if (reordered > 0) $display("  tables D=%0d: %0d directions list their terms in another order", count, reordered);
+  endtask
+
+  // a 10 x 9 frame with an edge through (cx, cy) along (c, s), from colour values low to high
+  function automatic int_array_t edge_image(int bayer, int cx, int cy, real c, real s, real rise, int low[3],
+                                            int high[3]);
+    int_array_t image;
+    image = new[10 * 9];
+    for (int y = 0; y < 9; y++)
+      for (int x = 0; x < 10; x++) begin
+        real d;
+        int colour;
+        colour = colour_of(x, y, bayer);
+        d = c * (y - cy) - s * (x - cx);
+        image[y * 10 + x] = round_real(low[colour] + (high[colour] - low[colour]) *
+                                       clamp_real(0.5 + d / rise, 0.0, 1.0));
+      end
+    return image;
+  endfunction
+
+  // the figures the specification gives for edges that rise over one pixel
+  task automatic check_sharp_edges();
+    int black[3] = '{0, 0, 0};
+    int white[3] = '{4095, 4095, 4095};
+    int counts[2] = '{8, 12};
+    int want[2][2] = '{'{40104, 42588}, '{26552, 47027}};
+    foreach (counts[n]) begin
+      aloe_dms_model model;
+      int score[];
+      model = new(counts[n]);
+      model.start(plain(10, 9), edge_image(0, 4, 4, $cos(PI / counts[n]), $sin(PI / counts[n]), 1.0, black, white));
+      score = new[counts[n]];
+      model.scores(4, 4, score);
+      expect_int($sformatf("sharp edge D=%0d score 0", counts[n]), score[0], want[n][0]);
+      expect_int($sformatf("sharp edge D=%0d score 1", counts[n]), score[1], want[n][1]);
+    end
+  endtask
+
   // A straight edge through the centre at theta(k), rising over two pixels, in every phase and for
   // several colour pairs, each both ways round: direction k alone has the smallest score.
   task automatic check_edges(int count, real rise);
@@ -108,7 +220,6 @@ module aloe_dms_model_check;
             foreach (centres[n]) begin
               aloe_dms_model model;
               settings_t s;
-              int image[];
               int score[];
               real c;
               real sn;
@@ -122,21 +233,9 @@ module aloe_dms_model_check;
               cy = centres[n][1];
               s = plain(10, 9);
               s.bayer = bayer;
-              image = new[10 * 9];
-              for (int y = 0; y < 9; y++)
-                for (int x = 0; x < 10; x++) begin
-                  real d;
-                  real a;
-                  real b;
-                  int colour;
-                  colour = colour_of(x, y, bayer);
-                  a = swap ? high[pair][colour] : low[pair][colour];
-                  b = swap ? low[pair][colour] : high[pair][colour];
-                  d = c * (y - cy) - sn * (x - cx);
-                  image[y * 10 + x] = round_real(a + (b - a) * clamp_real(0.5 + d / rise, 0.0, 1.0));
-                end
               model = new(count);
-              model.start(s, image);
+              model.start(s, swap ? edge_image(bayer, cx, cy, c, sn, rise, high[pair], low[pair])
+                                  : edge_image(bayer, cx, cy, c, sn, rise, low[pair], high[pair]));
               score = new[count];
               model.scores(cx, cy, score);
               best = model.lowest(score);
@@ -153,7 +252,7 @@ module aloe_dms_model_check;
                 end
               end
             end
-    report($sformatf("edge D=%0d", count), failed, cases);
+    report($sformatf("edge D=%0d rise %0d", count, int'(rise)), failed, cases);
   endtask
 
   // flat field with independent noise: every direction's mean score within 1/16 of every other's
@@ -301,30 +400,23 @@ module aloe_dms_model_check;
     int image[];
     int values[3] = '{4, 8, 12};
 
-    // direction tables
+    // nearest basic direction
     model = new(8);
     for (int k = 0; k < 8; k++) begin
-      automatic int want_base[8] = '{0, 0, 1, 1, 2, 2, 3, 3};
-      automatic int want_w0[8] = '{8, 4, 8, 4, 8, 4, 8, 4};
       automatic int want_nearest[8] = '{0, 1, 1, 2, 2, 3, 3, 0};
-      expect_int($sformatf("D=8 b(%0d)", k), model.base[k], want_base[k]);
-      expect_int($sformatf("D=8 w0(%0d)", k), model.weight0[k], want_w0[k]);
-      expect_int($sformatf("D=8 w1(%0d)", k), model.weight1[k], 8 - want_w0[k]);
       expect_int($sformatf("D=8 n(%0d)", k), model.nearest[k], want_nearest[k]);
     end
     model = new(4);
-    for (int k = 0; k < 4; k++) begin
-      expect_int($sformatf("D=4 b(%0d)", k), model.base[k], k);
-      expect_int($sformatf("D=4 w0(%0d)", k), model.weight0[k], 8);
+    for (int k = 0; k < 4; k++)
       expect_int($sformatf("D=4 n(%0d)", k), model.nearest[k], k);
-    end
     model = new(12);
-    expect_int("D=12 w1(1)", model.weight1[1], 3);
-    expect_int("D=12 w1(2)", model.weight1[2], 5);
-    expect_int("D=12 b(3)", model.base[3], 1);
     expect_int("D=12 n(1)", model.nearest[1], 0);
     expect_int("D=12 n(2)", model.nearest[2], 1);
     expect_int("D=12 n(11)", model.nearest[11], 0);
+
+    // the model's own term and site lists against the generated tables
+    foreach (values[i])
+      check_tables(values[i]);
 
     // stored register values
     expect_int("width 63", int'(geometry_stored(32'd63 | (32'd100 << 16)) & 32'hfff), 64);
@@ -378,21 +470,21 @@ module aloe_dms_model_check;
     model.start(s, image);
     model.compute();
     expect_int("impulse code (7,4)", code_at(model, 7, 4), 0);
-    expect_int("impulse code (8,4)", code_at(model, 8, 4), 2);
-    expect_int("impulse code (10,4)", code_at(model, 10, 4), 2);
-    expect_int("impulse code (13,4)", code_at(model, 13, 4), 2);
+    expect_int("impulse code (8,4)", code_at(model, 8, 4), 4);
+    expect_int("impulse code (10,4)", code_at(model, 10, 4), 0);
+    expect_int("impulse code (13,4)", code_at(model, 13, 4), 3);
     expect_int("impulse code (9,3)", code_at(model, 9, 3), 6);
     expect_int("impulse code (9,5)", code_at(model, 9, 5), 2);
-    expect_int("impulse code (10,5)", code_at(model, 10, 5), 0);
+    expect_int("impulse code (10,5)", code_at(model, 10, 5), 2);
     expect_int("impulse code (11,5)", code_at(model, 11, 5), 6);
     expect_int("impulse green (10,4)", model.green[4 * 64 + 10], 32760);
     expect_int("impulse green (8,4)", model.green[4 * 64 + 8], 0);
     expect_pixel("impulse (10,4)", model, 10, 4, 4095, 2048, 2048);
     expect_pixel("impulse (9,4)", model, 9, 4, 1024, 0, 0);
-    expect_int("impulse map row 1 word", int'(model.map_out[1][11:8]), 2);
+    expect_int("impulse map row 1 word", int'(model.map_out[1][11:8]), 4);
 
-    // the map step at its threshold, at (9,4) whose scores are 32760 16380 0 0 0 0 0 16380
-    for (int t = 16379; t <= 16380; t++) begin
+    // the map step at its threshold, at (9,4) whose scores are 16380 30776 16380 18939 32760 18939 16380 30776
+    for (int t = 14395; t <= 14396; t++) begin
       model = new(8);
       s = plain(64, 8);
       s.map_en = 1;
@@ -402,7 +494,7 @@ module aloe_dms_model_check;
       foreach (model.map_ok[i]) model.map_ok[i] = 1;
       model.map_in[1] = 64'h0000_0000_0000_0100;
       model.compute();
-      expect_int($sformatf("map step t_map %0d", t), code_at(model, 9, 4), t == 16380 ? 1 : 2);
+      expect_int($sformatf("map step t_map %0d", t), code_at(model, 9, 4), t == 14396 ? 1 : 0);
     end
 
     // flat image, so every code comes from the map through the vectors
@@ -471,6 +563,8 @@ module aloe_dms_model_check;
     expect_int("80 wide outside", int'(model.map_out[1][63:16] == 0), 1);
 
     // direction properties at each accepted DIRECTIONS value
+    check_sharp_edges();
+    check_edges(4, 1.0);
     foreach (values[i]) begin
       check_edges(values[i], 2.0);
       check_noise(values[i]);
