@@ -32,8 +32,12 @@ global_placement -density $place_density -random_seed $place_seed
 source $flow_dir/scan.tcl
 scan_stitch
 
-# timing-driven placement with the chains in
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# timing- and routability-driven placement with the chains in; the gradient's
+# wires crowd the open corner of the east column, which the router then overflows
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 buffer_ports
 repair_design

@@ -28,7 +28,7 @@ set site_width 0.48
 set core_margin 20.0
 set core_left [expr {round(ceil($core_margin / $site_width) * $site_width * 1000) / 1000.0}]
 set core_bottom [expr {round(ceil($core_margin / $row_height) * $row_height * 1000) / 1000.0}]
-set core_width 1433.28
+set core_width 1854.72
 set core_height 2048.76
 set die_width [expr {$core_width + 2 * $core_left}]
 set die_height [expr {$core_height + 2 * $core_bottom}]
