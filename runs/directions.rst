@@ -44,8 +44,35 @@ was then set to 12 in the RTL (commit ``19817e1``). Synthesis of the RTL at
 commit ``fe31cdc`` with that default gives 44,745 cells, 12 fewer than above
 after small RTL changes, with +0.07 ns of estimated slack.
 
+Direction scoring revision
+--------------------------
+
+The first table describes the RTL before the direction-scoring revision, in
+which every direction's score was a blend of four basic gradients. With every
+direction scored on its own nine terms and given its own green candidate
+(RTL of commit ``d91bfbf``), ``make directions`` gives:
+
+==========  ===========  =========  =========  ====================  ======================
+DIRECTIONS  Logic cells  All cells  Registers  Standard-cell area    Estimated setup slack
+==========  ===========  =========  =========  ====================  ======================
+4           36,830       38,125     11,816     0.828 mm2             +0.03 ns
+8           59,287       61,006     13,852     1.139 mm2             +0.19 ns
+12          79,060       81,948     15,920     1.428 mm2             +0.21 ns
+==========  ===========  =========  =========  ====================  ======================
+
+The count now falls by 53% from 12 to 4 and by 37% from 8 to 4, close to
+the third that the plan expected for 8 to 4. About 5,300 cells go with each
+direction, against the 2,500 to 4,000 that the plan estimated. ``DIRECTIONS``
+= 12 stays the value nearest the planned 105,000 cells and reaches 78% of it,
+so the design is still below the plan. The planned size is corrected to about
+82,000 cells and 1.43 mm2 of standard cells before scan (1.63 mm2 after). The
+locked ceiling of 210,000 cells is not the planned size and is unchanged. The
+latest path that synthesis estimates is the green candidate stage, with
+0.21 ns to spare.
+
 Not checked
 -----------
 
 The equivalence check was run at 8 before the change and at 12 after it, and
-proved both netlists equal to the RTL. No layout was made at 4.
+proved both netlists equal to the RTL. No layout was made at 4. After the
+revision, layout and the equivalence check are run at 12 only.
