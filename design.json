@@ -39,7 +39,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=frames",
+      "+test=frames,directions",
       "+test=settings_race",
       "+test=stalls,ready_toggle",
       "+test=flush_stall,map_out_stall",

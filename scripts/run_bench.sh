@@ -6,7 +6,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/bench/runs
+bench_dir=${BENCH_DIR:-build/bench}
+out=$bench_dir/runs
 period=7.936
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
@@ -64,6 +65,7 @@ for plusargs in "${runs[@]}"; do
 done
 echo "Verilator runs took $total s together"
 
+verilator_total=$total
 total=0
 for plusargs in "${runs[@]}"; do
   case "$plusargs" in
@@ -81,12 +83,30 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module aloe_dms_model_check -M
   rtl/aloe_direction_pkg.sv tb/aloe_dms_model.sv tb/aloe_dms_model_check.sv > "$out/model_build.log" 2>&1 \
   || { tail -n 20 "$out/model_build.log"; exit 1; }
 run "$out/model/Valoe_dms_model_check" model_check
+verilator_total=$(echo "$verilator_total + $total" | bc)
 
-# the simulator, through the project's own target and hook
+# the simulator, through the project's own target and hook, its compiles included
+simulator_start=$(date +%s.%N)
 echo "+check=model" > "$out/model_runs.txt"
 BENCH_TOP=aloe_dms_model_check BENCH_SOURCES="rtl/aloe_direction_pkg.sv tb/aloe_dms_model.sv tb/aloe_dms_model_check.sv" \
   PIX_PERIOD=$period THREADS=4 tools/bench.sh "$out/simulator_model" "$out/model_runs.txt" || failed=1
-make --no-print-directory bench THREADS=4 > "$out/simulator.log" 2>&1 || failed=1
+make --no-print-directory bench THREADS=4 BENCH_DIR="$bench_dir" > "$out/simulator.log" 2>&1 || failed=1
 grep -E '^test=' "$out/simulator.log"
+
+# the other DIRECTIONS values, with the testbench's dut built for each
+rtl_files="$design_files $(sed -n 's/^MACRO_MODELS := //p' build/platform/platform.mk) tb/cells/sg13g2_slgcp_1.v"
+for value in 4 8; do
+  mkdir -p "$out/directions_$value"
+  sed "s/^  aloe_dms dut (\.\*);/  aloe_dms #(.DIRECTIONS($value)) dut (.*);/" tb/aloe_dms_tb.sv \
+    > "$out/directions_$value/aloe_dms_tb.sv"
+  grep -q "DIRECTIONS($value)" "$out/directions_$value/aloe_dms_tb.sv" || { echo "no dut instance to set"; exit 1; }
+  printf '%s\n' +test=workload "+test=frames,directions" > "$out/directions_$value/runs.txt"
+  BENCH_TOP=$top BENCH_SOURCES="$rtl_files tb/aloe_dms_model.sv $out/directions_$value/aloe_dms_tb.sv" \
+    PIX_PERIOD=$period THREADS=4 tools/bench.sh "$out/directions_$value" "$out/directions_$value/runs.txt" \
+    | sed "s/^/DIRECTIONS=$value: /" || failed=1
+done
+
+simulator_total=$(echo "$(date +%s.%N) - $simulator_start" | bc)
+printf 'runs took %.1f s in Verilator and %.1f s in the simulator\n' "$verilator_total" "$simulator_total"
 
 exit $failed

@@ -40,7 +40,6 @@ module aloe_dms_model_check;
   endfunction
 
   // property checks
-  localparam real PI = 3.14159265358979323846;
   typedef int int_array_t[];
 
   int property_failures = 0;

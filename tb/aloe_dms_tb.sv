@@ -128,6 +128,7 @@ module aloe_dms_tb;
   localparam realtime RESET_WINDOW_NS = 1000.0;
   localparam realtime RESET_NS = 100.0;
   localparam int ERROR_LIMIT = 20;
+  localparam int IMAGE_DIRECTIONS = 7;
 
   real pix_period = 7.936;
   real reg_period = 20.0;
@@ -198,6 +199,13 @@ module aloe_dms_tb;
   bit latency_known = 0;
   longint row_pixels = 0;
   longint row_cycles = 0;
+  longint line_period = 0;
+
+  // stabilized codes: on map_out inside the frame, and in the model at red and blue sites
+  int map_out_codes[16];
+  int model_codes[16];
+  bit coverage_required = 0;
+  int edge_frames[$];
 
   function automatic void fail(string message);
     errors++;
@@ -703,6 +711,9 @@ module aloe_dms_tb;
       if (f.choices.size() > 1)
         $display("frame %0d: settings written as it started, output matches %0s", f.index,
                  settings_equal(chosen[0].set, f.choices[0]) ? "the earlier ones" : "the new ones");
+      for (int y = 0; y < h; y++)
+        for (int x = 0; x < w; x++)
+          if (chosen[0].site(x, y) != 1) model_codes[chosen[0].code[y * w + x]]++;
       count_map_misses += chosen[0].map_miss_rows;
       if (expect_maps_present && chosen[0].map_miss_rows != 0)
         fail($sformatf("frame %0d: %0d pixel rows miss a map row that was offered ahead of them", f.index,
@@ -742,6 +753,7 @@ module aloe_dms_tb;
       row_pixels += 2 * nb;
       row_cycles += f.moved[y * nb + nb - 1] - f.moved[y * nb] + 1;
     end
+    line_period = period;
     f.checked = 1;
   endfunction
 
@@ -824,6 +836,28 @@ module aloe_dms_tb;
     return any;
   endfunction
 
+  // the code of each edge tile's middle block is the tile's own direction
+  function automatic void check_edge_codes(frame_record f, map_out_frame m);
+    int across;
+    int per_row;
+    across = f.width / 16;
+    per_row = map_words_per_row(f.width);
+    for (int tile = 0; tile < 2 * directions && tile < across * (f.height / 16); tile++) begin
+      int block_x;
+      int block_y;
+      int word;
+      int code;
+      block_x = 4 * (tile % across) + 2;
+      block_y = 4 * (tile / across) + 2;
+      word = block_y * per_row + block_x / 16;
+      if (word >= m.words.size()) continue;
+      code = int'(m.words[word][4 * (block_x % 16) +: 4]);
+      if (code != tile % directions)
+        fail($sformatf("frame %0d: map_out code %0d at the edge of direction %0d (block %0d,%0d)", f.index, code,
+                       tile % directions, block_x, block_y));
+    end
+  endfunction
+
   // each map_out frame is an exact prefix of the map of one frame, in order
   function automatic void match_map_out(bit at_reset);
     while (map_out_next < map_out_frames.size()) begin
@@ -859,6 +893,11 @@ module aloe_dms_tb;
         if (expect_whole_maps)
           fail($sformatf("frame %0d: map cut after %0d of %0d words", frames[found].index, m.words.size(), full));
       end
+      if (frames[found].index inside {edge_frames}) check_edge_codes(frames[found], m);
+      foreach (m.words[i])
+        for (int n = 0; n < 16; n++)
+          if (4 * (16 * (i % map_words_per_row(frames[found].width)) + n) < frames[found].width)
+            map_out_codes[m.words[i][4 * n +: 4]]++;
       map_frame_next = found + 1;
       map_out_next++;
     end
@@ -1339,6 +1378,49 @@ module aloe_dms_tb;
     return image;
   endfunction
 
+  // 16 x 16 tiles: a straight edge at every direction's angle through the tile's middle block
+  // corner, rising over two pixels, first one way and then the other, then period-8 gratings
+  function automatic int_array_t direction_image(int width, int height, int bayer);
+    int_array_t image;
+    int low[4][3] = '{'{0, 0, 0}, '{800, 800, 800}, '{3500, 1800, 400}, '{2000, 600, 2000}};
+    int high[4][3] = '{'{4095, 4095, 4095}, '{3000, 3000, 3000}, '{300, 1200, 2900}, '{2000, 3400, 2000}};
+    int across;
+    image = new[width * height];
+    across = width / 16;
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++) begin
+        int tile;
+        int k;
+        int pair;
+        int colour;
+        int u;
+        int v;
+        real c;
+        real s;
+        real d;
+        real value;
+        tile = (y / 16) * across + x / 16;
+        k = tile % directions;
+        pair = (tile + tile / directions) % 4;
+        c = $cos(PI * k / directions);
+        s = $sin(PI * k / directions);
+        d = c * (y % 16 - 8) - s * (x % 16 - 8);
+        u = (x ^ bayer) & 1;
+        v = (y ^ (bayer >> 1)) & 1;
+        colour = (u == 0 && v == 0) ? 0 : (u == 1 && v == 1) ? 2 : 1;
+        if (tile < 2 * directions) begin
+          if (tile >= directions) d = -d;
+          if (d < -1.0) d = -1.0;
+          if (d > 1.0) d = 1.0;
+          value = low[pair][colour] + (high[pair][colour] - low[pair][colour]) * (0.5 + d / 2.0);
+        end else begin
+          value = 2048.0 + 1000.0 * $cos(2.0 * PI * (c * y - s * x + tile) / 8.0);
+        end
+        image[y * width + x] = int'($floor(value + 0.5));
+      end
+    return image;
+  endfunction
+
   function automatic traffic_t plain_traffic(int width, int height);
     traffic_t t;
     t.width = width;
@@ -1482,7 +1564,10 @@ module aloe_dms_tb;
       queue_dma(t);
       wait_first_words(maps, vectors);
     end
-    queue_raw_image(t, make_image(t.width, t.height, t.image_kind));
+    if (t.image_kind == IMAGE_DIRECTIONS)
+      queue_raw_image(t, direction_image(t.width, t.height, int'(reg_control[5:4])));
+    else
+      queue_raw_image(t, make_image(t.width, t.height, t.image_kind));
     wait_frames_started(started + 1, "send_frame");
     if (t.dma_after_sof) begin
       queue_dma(t);
@@ -1615,22 +1700,27 @@ module aloe_dms_tb;
   endtask
 
   // tests
+  // The sensor's raster: 1,920 pixels in a line period of 1,120 cycles, with rows past the fill.
   task automatic test_workload();
     traffic_t t;
+    real rate;
     expect_whole_maps = 1;
-    write_settings(128, 24, 32'h07, THRESHOLD_RESET);
+    write_settings(1920, 16, 32'h07, THRESHOLD_RESET);
     settle();
-    t = plain_traffic(128, 24);
-    t.blank = 16;
+    t = plain_traffic(1920, 16);
+    t.blank = 160;
     t.image_kind = 1;
-    for (int i = 0; i < 4; i++)
-      send_frame(t);
+    send_frame(t);
+    t.image_kind = IMAGE_DIRECTIONS;
+    send_frame(t);
     check_counters();
     expect_whole_maps = 0;
-    $display("FIGURE pixels_per_cycle %0.3f", real'(row_pixels) / real'(row_cycles));
+    rate = real'(row_pixels) / real'(row_cycles);
+    $display("line period %0d cycles, %0.3f pixels per cycle over the line", line_period, 1920.0 / line_period);
+    if (line_period != 1120) fail($sformatf("line period %0d cycles, the raster's is 1120", line_period));
+    $display("FIGURE pixels_per_cycle %0.3f", rate);
     $display("FIGURE cycles %0d", pix_cycle);
-    if (real'(row_pixels) / real'(row_cycles) < 2.0)
-      fail($sformatf("%0.3f pixels per cycle", real'(row_pixels) / real'(row_cycles)));
+    if (rate < 2.0) fail($sformatf("%0.3f pixels per cycle", rate));
   endtask
 
   // every phase, threshold and enable, at sizes that are not multiples of 16 or 64 too
@@ -1657,6 +1747,26 @@ module aloe_dms_tb;
       send_frame(t);
     end
     check_counters();
+  endtask
+
+  // Every direction's edge in every phase with the hysteresis off, so that each code is the best
+  // at some block corner and leaves on map_out, then with the map and left steps on.
+  task automatic test_directions();
+    traffic_t t;
+    coverage_required = 1;
+    expect_whole_maps = 1;
+    for (int frame = 0; frame < 6; frame++) begin
+      write_settings(256, 32, (frame < 4 ? 32'h04 : 32'h07) | (32'(frame % 4) << 4), THRESHOLD_RESET);
+      settle();
+      t = plain_traffic(256, 32);
+      t.blank = 8;
+      t.image_kind = IMAGE_DIRECTIONS;
+      t.vector_kind = 4;
+      send_frame(t);
+      if (frame < 4) edge_frames.push_back(frames_started - 1);
+    end
+    check_counters();
+    expect_whole_maps = 0;
   endtask
 
   // registers, and writes made as a frame starts, which land whole in that frame or the next
@@ -2286,10 +2396,24 @@ module aloe_dms_tb;
     check_counters();
   endtask
 
+  // one bin for each code below DIRECTIONS
+  function automatic void report_coverage();
+    int empty;
+    empty = 0;
+    $display("stabilized code coverage: code, map_out blocks, model red and blue sites");
+    for (int k = 0; k < directions; k++) begin
+      $display("COVER code %2d %8d %8d", k, map_out_codes[k], model_codes[k]);
+      if (map_out_codes[k] == 0 || model_codes[k] == 0) empty++;
+    end
+    $display("COVER %0d of %0d codes seen on both", directions - empty, directions);
+    if (coverage_required && empty > 0) fail($sformatf("%0d of %0d code bins empty", empty, directions));
+  endfunction
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
       "frames": test_frames();
+      "directions": test_directions();
       "settings_race": test_settings_race();
       "stalls": test_stalls();
       "ready_toggle": test_ready_toggle();
@@ -2330,6 +2454,7 @@ module aloe_dms_tb;
     end
     drain();
     close_map_out();
+    report_coverage();
     if (latency_known) $display("FIGURE latency_extra_cycles %0d", latency_measured);
     $display("%0d frames checked, %0d cycles", frames_started, pix_cycle);
     if (errors == 0)
