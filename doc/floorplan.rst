@@ -23,17 +23,17 @@ every flop is swapped for its scan twin.
 =====================================  ==================
 Quantity                               Value
 =====================================  ==================
-Synthesized cells (DIRECTIONS = 12)    45,139
-Flops, all scan                        12,644
-Cell area after scan                   1,100,581 um2
+Synthesized cells (DIRECTIONS = 12)    81,948
+Flops, all scan                        15,920
+Cell area after scan                   1,632,769 um2
 Macro area                             1,165,567 um2
-Core area                              2,936,447 um2
+Core area                              3,799,876 um2
 Core height                            2,048.76 um
-Core width                             1,433.28 um
+Core width                             1,854.72 um
 Core margins (x, y)                    20.16 um, 22.68 um
-Die                                    1,473.60 x 2,094.12 um
-Aspect (limit 1.6)                     1.42
-Starting utilization                   62.15%
+Die                                    1,895.04 x 2,094.12 um
+Aspect (limit 1.6)                     1.105
+Starting utilization                   61.98%
 =====================================  ==================
 
 The macro area is 14 x 416.64 x 191.34 um2 for the 512x32 macros plus
@@ -63,7 +63,7 @@ Column   Macros, from the south               x (um)          Channels (y, um)
 =======  ===================================  ==============  =================
 west     RAW pairs 0 to 3                     20.16           214.02, 678.70,
                                                               1,143.38, 1,608.06
-east     VEC, MAP pair, GREEN pairs 1 and 0   945.12          599.40, 870.74,
+east     VEC, MAP pair, GREEN pairs 1 and 0   1,458.24         599.40, 870.74,
                                                               1,335.42, 1,800.10
 =======  ===================================  ==============  =================
 
@@ -105,17 +105,17 @@ Pins
 Edge                       Ports                                       Layer     Pitch
 =========================  ==========================================  ========  ========
 north, west of middle      raw, motion vectors, previous map           Metal4    3.84 um
-north, middle              ``pix_clk`` at x = 691.20 um, then          Metal4    1.44 um
+north, middle              ``pix_clk`` at x = 947.52 um, then          Metal4    3.36 um
                            ``pix_rst_n``
-north, east of middle      current map, RGB                            Metal4    1.44 um
+north, east of middle      current map, RGB                            Metal4    3.36 um
 west, above raw column     register port, ``test_mode``, ``scan_en``,  Metal3    1.68 um
                            ``scan_in``, ``scan_out``
 =========================  ==========================================  ========  ========
 
 The north order is ``flow/pin_order``, west to east, each bus from bit 0. The
-east column reaches the north edge at x = 945.12 um, so the 144 pins east of
-the clock close up to three tracks to end before it, while the 130 pins west of
-it keep 3.84 um. No pin lies on the south or east edge.
+east column reaches the north edge at x = 1,458.24 um, so the 144 pins east of
+the clock close up to 3.36 um to end before it, while the 130 pins west of it
+keep 3.84 um. No pin lies on the south or east edge.
 
 Power grid
 ----------
@@ -193,7 +193,7 @@ the scan flops, clock gates, 5% derates and the 250 ps setup uncertainty in.
 tree and the shift paths are timed. Their paths into ``reg_clk`` flops are false
 in placement, because the pins are still in function and both clocks are one
 in shift. After the first placement and the stitching, placement is redone
-timing-driven at a density of 0.70, then ports get buffers and cells are
+timing- and routability-driven at a density of 0.70, then ports get buffers and cells are
 repaired, legalized and improved. One global route judges congestion and is
 not kept.
 
@@ -202,26 +202,30 @@ Figures of the placed design, slow corner, ideal clocks:
 ===================================  =========
 Item                                 Value
 ===================================  =========
-Utilization, cells after repair      67.1%
-Worst setup slack                    +0.160 ns
-Total negative setup slack           0
-SRAM reads                           +0.167 ns
-SRAM inputs (setup)                  +5.142 ns
-Stabilizer loop                      +1.754 ns
-Raw in, out                          +2.523, +2.223 ns
-Motion vectors in, out               +2.022, +1.304 ns
-Previous map in, out                 +1.975, +1.852 ns
-Current map in, out                  +1.688, +2.967 ns
-RGB in, out                          +0.872, +3.181 ns
-Register port in, out                +4.246, +9.269 ns
-Worst hold slack                     -0.490 ns
-Gcell edges over adjusted capacity   0
+Utilization, cells after repair      66.4%
+Worst setup slack                    -0.126 ns
+Total negative setup slack           -1.748 ns
+SRAM reads                           +0.124 ns
+SRAM inputs (setup)                  +4.330 ns
+Stabilizer loop                      +2.304 ns
+Raw in, out                          +3.865, +3.430 ns
+Motion vectors in, out               +3.403, +3.178 ns
+Previous map in, out                 +2.729, +2.433 ns
+Current map in, out                  +1.150, +2.435 ns
+RGB in, out                          +0.838, +3.331 ns
+Register port in, out                +5.006, +10.059 ns
+Worst hold slack                     -0.489 ns
+Gcell edges over adjusted capacity   7
 ===================================  =========
 
-These figures are from ``make place`` on the DIRECTIONS = 12 netlist of commit
-``dc0c111``. The SRAM read paths are the tightest at placement, and all hold misses
-are at SRAM data, mask and address inputs, which the early SRAM clock of the
-clock tree stage covers. The figures after routing are in the run records.
+These figures are from ``make place`` on the DIRECTIONS = 12 netlist of the
+RTL of commit ``d91bfbf`` with the flow of commit ``7a6ddad``. The worst setup
+miss at placement is 1.6% of the period, within the 5% that is allowed before
+routing, and the clock tree stage ends with +0.558 ns. The overflow of this
+estimate lies at the open south corner of the east column, and the global
+route of the routing stage, after repair, has none. All hold misses are at
+SRAM data, mask and address inputs, which the early SRAM clock of the clock
+tree stage covers. The figures after routing are in the run records.
 
 Make targets
 ------------

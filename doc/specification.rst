@@ -434,10 +434,15 @@ register file and the resets. Each crossing path is bounded by a
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``dc0c111``. From then on the die is
-1,473.60 x 2,094.12 um (aspect 1.42), derived from the placed cell area after
-scan at 62% starting utilization as the Aloe-DMS floorplan describes, the north
-edge keeps the pin order of the flow's pin-order file, and ``L`` stays at 19
-cycles. Sign-off's goals hold the latency and the die exactly, from commit
-``1af59cb``. A later change to the RTL needs a reason from a report, a review
-or a failing test, named in its commit.
+The RTL was first frozen as of commit ``dc0c111``, with a die of
+1,473.60 x 2,094.12 um. It was reopened because every direction's score was a
+blend of the four basic gradients, so only the basic directions could ever be
+the best, and green was a blend of two estimates. With the sections Gradients
+and directions, and Green, as they stand now, the RTL is frozen again as of
+commit ``d91bfbf``. From then on the die is 1,895.04 x 2,094.12 um (aspect
+1.105), derived from the placed cell area after scan at 62% starting
+utilization as the Aloe-DMS floorplan describes, the north edge keeps the pin
+order of the flow's pin-order file, and ``L`` stays at 19 cycles. The locked
+limits hold the latency, and the project's sign-off goals hold the die
+exactly. A later change to the RTL needs a reason from a report, a review or a
+failing test, named in its commit.

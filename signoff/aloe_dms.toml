@@ -60,8 +60,8 @@ workload = "test=workload"
 # held from RTL freeze: the outline
 [[goal]]
 figure = "die_width_um"
-min = 1473.6
-max = 1473.6
+min = 1895.04
+max = 1895.04
 
 [[goal]]
 figure = "die_height_um"
