@@ -19,7 +19,7 @@ BENCH_TOP := $(call design_json,design["bench"]["top"])
 BENCH_FILES := $(call design_json," ".join(design["bench"]["files"]))
 BENCH_CELLS := $(wildcard tb/cells/*.v)
 
-.PHONY: all platform synth eqcheck bench early directions check-macros test signoff-bench signoff-mutants signoff-layout signoff signoff-all \
+.PHONY: all platform synth eqcheck bench early directions check-macros check-generated test signoff-bench signoff-mutants signoff-layout signoff signoff-all \
   clean FORCE
 all: synth
 
@@ -118,10 +118,14 @@ define run_steps
 	echo "all steps passed"
 endef
 
+# the direction tables in the rtl and the documents against their generator
+check-generated:
+	python3 scripts/direction_terms.py --check
+
 # continuous integration
 LAYOUT_TEST_TARGET ?= views
 SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
-TEST_STEPS := signoff-bench signoff-mutants synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros \
+TEST_STEPS := check-generated signoff-bench signoff-mutants synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros \
   check-tm2 scan-sim xcheck signoff-layout
 test:
 	$(call run_steps,$(TEST_STEPS))
