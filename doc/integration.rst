@@ -3,54 +3,102 @@ Aloe-DMS integration notes
 
 ``aloe_dms`` is placed once on the chip, next to the image signal processor's
 fabric, as a hardened block with its own GDS, LEF and Liberty views. This
-document gives what the chip needs to place, power, clock and time it. The
-ports, protocols and registers are in the interface specification, and the
-outline, pins and grid in the floorplan description.
+document gives what the chip needs to place, power, clock, time and test it.
+The ports, protocols and registers are in the Aloe-DMS interface
+specification, the outline, pins and grid in the Aloe-DMS floorplan, and the
+macros in the Aloe-DMS memory map.
 
 Views
 -----
 
-=================  ====================================================
-View               Use
-=================  ====================================================
-GDS                the block's layout, Metal1 to TopMetal1
-LEF                abstract with pins, obstructions and supply pins
-Liberty            timing model at the slow, typical and fast corners
-Netlist            the final netlist, scan stitched
-SPEF               parasitics at each corner
-SDC                the block's constraints in both modes
-=================  ====================================================
+``make views`` builds every view from the final routed database into
+``build/layout/views``. None of them is kept in the repository.
 
-``make views`` builds them from the routed database. The Liberty models are
-written one corner at a time, from constraints without the driving cells, so
-that the fast model has the fast clock-to-output.
+==================================  ===================================================
+File                                Contents
+==================================  ===================================================
+``aloe_dms.gds``                    the merged layout, filler cells and the 15 SRAM
+                                    macros included, Metal1 to TopMetal1
+``aloe_dms.lef``                    abstract: size, pins on their edges and layers,
+                                    obstructions over Metal1 to TopMetal1, ``VDD`` and
+                                    ``VSS`` as pins on their TopMetal1 straps, nothing
+                                    on TopMetal2
+``aloe_dms_slow.lib``,              timing models of the functional mode at the slow,
+``aloe_dms_typ.lib``,               typical and fast corners, with the scan ports'
+``aloe_dms_fast.lib``               arcs
+``aloe_dms_shift_*.lib``            timing models of scan shift at the same corners
+``aloe_dms.v``                      the final netlist, scan stitched, without filler
+``aloe_dms_slow.spef`` and so on    parasitics at each corner
+``aloe_dms_func.sdc``,              the block's constraints in each mode
+``aloe_dms_shift.sdc``
+==================================  ===================================================
+
+Each corner's model is written in an OpenROAD session of its own, because a
+session that holds several corners gives the fast model the slow corner's
+clock-to-output and would hide hold misses at the chip. The models come from
+the block's constraints without their ``set_driving_cell`` lines, so the
+chip's own drivers are not counted twice.
+
+``make views`` then runs ``check-views``, which holds each model to the
+block's own static timing on the routed design at that corner and in that
+mode. Setup and hold of every input group and the clock-to-output of every
+output group must agree within 10 ps, and a group missing from a model fails
+the check. The models have agreed within 3 ps, the rest being the model's
+interpolation between its load points. The check also holds the abstract to
+the routed die (size, pin layers, supply pins, obstructions and no
+TopMetal2). ``make views-cases`` shows that the check fails on an altered
+model and on a report that is cut short.
+
+Using the timing models
+-----------------------
+
+- Clocks at the chip must be propagated. The block's clock tree lies inside
+  the models, and with ideal clocks the chip's timer would take it away.
+- Clock-to-output in the models carries no on-chip variation. The chip applies
+  its 5% derates to the block's cells as to its own
+  (``set_timing_derate -late 1.05`` and ``-early 0.95 -cell_delay``). Setup and
+  hold in the models include the block's derates but no clock uncertainty,
+  which the chip adds.
+- The output tables count the port's wire through the pin capacitance, which
+  the chip's timer adds to the load.
+- ``pix_rst_n`` and ``reg_rst_n`` are bounded inside the block by a maximum
+  delay of one pixel clock period from the pin, not by a setup arc, so the
+  models' reset arcs are nominal. ``test_mode`` and ``scan_en`` are untimed in
+  the functional models and held in the shift models.
 
 Placement and pins
 ------------------
 
-The block is a rectangle, to be placed unrotated. Every stream pin is on the
-north edge, in the fabric's lane order from west to east: raw, motion
-vectors, previous map, then ``pix_clk`` and ``pix_rst_n`` at the middle,
-current map and RGB. The register port and the scan pins are on the west edge.
-The order is held in the pin-order file of the flow and does not change after
-RTL freeze.
+The block is a rectangle of 1,895.04 x 2,094.12 um, to be placed unrotated
+and unmirrored. Every stream pin is on the north edge on Metal4, in the
+fabric's lane order from west to east: raw, motion vectors and previous map
+(3.84 um pitch), then ``pix_clk`` at x = 947.52 um and ``pix_rst_n``, then
+current map and RGB (3.36 um pitch). The register port and the scan pins are on
+the west edge on Metal3, above the west macro column. No pin is on the south
+or east edge. The order is held in the pin-order file of the flow and does not
+change after RTL freeze.
+
+The chip must not route over the block on Metal1 to TopMetal1. TopMetal2 over
+the block is the chip's.
 
 Clocks and resets
 -----------------
 
-=========  ==============  ==============================================
+=========  ==============  ==================================================
 Clock      Frequency       Notes
-=========  ==============  ==============================================
+=========  ==============  ==================================================
 pix_clk    126 MHz         from the fabric's clock, balanced to the fabric's
                            registers that drive and take the streams
 reg_clk    50 MHz          asynchronous to ``pix_clk``
 shift      20 MHz          on both clock pins in scan shift
-=========  ==============  ==============================================
+=========  ==============  ==================================================
 
-The block's clock trees start at its pins. Its Liberty model gives each
-port's timing from the clock pin, so the chip's tree can balance the block
-against the fabric. Both resets are asynchronous inputs, synchronized inside.
-Each must be held low for at least 100 ns.
+The block's clock trees start at its pins. The Liberty models give each port's
+timing from the clock pin, so the chip's tree can balance the block against
+the fabric. Both resets are asynchronous inputs, synchronized inside. Each
+must be held low for at least 100 ns. A reset of one domain alone does what
+the interface specification says, and neither domain needs the other to be
+out of reset.
 
 Port budgets
 ------------
@@ -75,21 +123,50 @@ Power
 -----
 
 The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
-``VSS``). TopMetal2 belongs to the chip's grid, and the block draws none. The
-chip is expected to run horizontal TopMetal2 straps at a pitch of 200 um for
-each net, joined to the block's straps by vias where they cross, and the
-block's static IR drop is judged with its feed points at those crossings. The
-IR-drop budget of 3% a rail is the block's own share. The drops of the block and
-of the chip's grid add, so the chip must hold its own drop to the feed points
-within what is left of the chip-level budget.
+``VSS``, 2.2 um wide, 37.8 um apart for each net). TopMetal2 belongs to the
+chip's grid, and the block draws none. The chip is expected to run horizontal
+TopMetal2 straps at a pitch of 200 um for each net, joined to the block's
+straps by vias where they cross, and the block's static IR drop is judged with
+its feed points at those crossings (``scripts/power_sources.py`` writes them
+from the final DEF). The drops of the block and of the chip's grid add, so the
+chip must hold its own drop to the feed points within what is left of the 3%
+budget. The SRAM macros have their own ``VDDARRAY!`` supply pin, which the
+block's grid ties to ``VDD``.
 
-The SRAM macros have their own ``VDDARRAY!`` supply pin, which the block's grid
-ties to ``VDD``.
+Figures of the release run are in the README, with the run that made them.
 
 Scan
 ----
 
 Nine chains: eight on ``pix_clk`` and one on ``reg_clk``, never crossing a
-clock, with no lockup latch. In scan shift, ``test_mode`` and ``scan_en`` are
-held high and both clock pins carry the shift clock. In test mode the reset
-pins drive the flip-flops' resets directly.
+clock, with no lockup latch. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``.
+
+=======  =========  =====================
+Chain    Clock      Flops
+=======  =========  =====================
+0 to 6   pix_clk    1,951 each
+7        pix_clk    1,952
+8        reg_clk    311
+=======  =========  =====================
+
+In scan shift, ``test_mode`` and ``scan_en`` are held high and both clock pins
+carry the shift clock. In test mode the reset pins drive the flip-flops'
+resets directly. ``make scan-sim`` shifts a pattern through every chain of the
+stitched netlist.
+
+SRAM views
+----------
+
+The SRAM macros are the kit's black boxes to DRC and LVS: their insides are
+not checked by the block's sign-off, and their timing comes from the kit's
+Liberty views. Their BIST inputs are tied low and ``A_DLY`` is tied high in the
+netlist, as the memory map lists. Nothing at the chip may connect to them.
+
+What must not change
+--------------------
+
+The outline, the pin order and sides, the supply pins and the latency (three
+line periods plus 19 cycles) are fixed from RTL freeze. The chip must not
+insert logic on the stream ports beyond the budgets above, nor route on
+Metal1 to TopMetal1 over the block.
