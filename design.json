@@ -36,7 +36,7 @@
     "files": ["tb/aloe_dms_model.sv", "tb/aloe_dms_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=frames,directions",
@@ -48,7 +48,7 @@
       "+test=association,late_streams",
       "+test=width_change,framing",
       "+test=reset_mid_frame",
-      "+test=resets",
+      "+test=resets,test_mode",
       "+test=reset_sweep"
     ]
   },

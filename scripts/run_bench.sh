@@ -93,8 +93,13 @@ BENCH_TOP=aloe_dms_model_check BENCH_SOURCES="rtl/aloe_direction_pkg.sv tb/aloe_
 make --no-print-directory bench THREADS=4 BENCH_DIR="$bench_dir" > "$out/simulator.log" 2>&1 || failed=1
 grep -E '^test=' "$out/simulator.log"
 
-# the other DIRECTIONS values, with the testbench's dut built for each
+# the register file's own assertions, bound to it, on the runs that reset and write
 rtl_files="$design_files $(sed -n 's/^MACRO_MODELS := //p' build/platform/platform.mk) tb/cells/sg13g2_slgcp_1.v"
+printf '%s\n' +test=settings_race "+test=resets,test_mode" +test=reset_sweep > "$out/unit_runs.txt"
+BENCH_TOP=$top BENCH_SOURCES="tb/aloe_registers_checks.sv $rtl_files $bench_files" \
+  PIX_PERIOD=$period THREADS=4 tools/bench.sh "$out/simulator_units" "$out/unit_runs.txt" | sed 's/^/units: /' || failed=1
+
+# the other DIRECTIONS values, with the testbench's dut built for each
 for value in 4 8; do
   mkdir -p "$out/directions_$value"
   sed "s/^  aloe_dms dut (\.\*);/  aloe_dms #(.DIRECTIONS($value)) dut (.*);/" tb/aloe_dms_tb.sv \

@@ -106,8 +106,7 @@ module aloe_dms_model_check;
     endcase
   endfunction
 
-  // Every term with its sites, fraction and weight, and every green entry. The order of the terms
-  // is only reported, because the sum does not depend on it.
+  // terms and green entries against the package, the order only reported because the sum ignores it
   task automatic check_tables(int count);
     aloe_dms_model model;
     int failed;
@@ -200,8 +199,7 @@ module aloe_dms_model_check;
     end
   endtask
 
-  // A straight edge through the centre at theta(k), rising over two pixels, in every phase and for
-  // several colour pairs, each both ways round: direction k alone has the smallest score.
+  // edge through the centre at theta(k): direction k alone has the smallest score
   task automatic check_edges(int count, real rise);
     int low[4][3] = '{'{0, 0, 0}, '{800, 800, 800}, '{3500, 1800, 400}, '{2000, 600, 2000}};
     int high[4][3] = '{'{4095, 4095, 4095}, '{3000, 3000, 3000}, '{300, 1200, 2900}, '{2000, 3400, 2000}};
@@ -254,7 +252,7 @@ module aloe_dms_model_check;
     report($sformatf("edge D=%0d rise %0d", count, int'(rise)), failed, cases);
   endtask
 
-  // flat field with independent noise: every direction's mean score within 1/16 of every other's
+  // mean scores on a flat field with noise
   task automatic check_noise(int count);
     aloe_dms_model model;
     settings_t s;
@@ -299,7 +297,7 @@ module aloe_dms_model_check;
     report($sformatf("noise D=%0d", count), failed, count);
   endtask
 
-  // period-8 grating along each direction: its own green candidate beats the perpendicular one's
+  // own green candidate against the perpendicular one on a period-8 grating
   task automatic check_grating(int count);
     real phases[4] = '{0.0, 1.5, 3.0, 5.25};
     int failed;
@@ -354,7 +352,7 @@ module aloe_dms_model_check;
     report($sformatf("grating D=%0d", count), failed, cases);
   endtask
 
-  // images constant along rows (columns): the 0 (90) degree candidate is exactly 16 v(0, 0)
+  // images constant along rows or columns
   task automatic check_constant(int count);
     int failed;
     int cases;

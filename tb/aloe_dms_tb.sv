@@ -1011,7 +1011,8 @@ module aloe_dms_tb;
     end
 
     // nothing moves while the domain is in reset
-    if (powered && (!pix_rst_n || pix_since_release < 2)) begin
+    // in test_mode the pin resets the flip-flops directly, so the domain leaves reset with it
+    if (powered && (!pix_rst_n || (!test_mode && pix_since_release < 2))) begin
       if (raw_ready === 1'b1 || mv_ready === 1'b1 || map_in_ready === 1'b1 || rgb_valid === 1'b1 ||
           map_out_valid === 1'b1)
         fail($sformatf("port active in pixel reset: raw_ready %b mv_ready %b map_in_ready %b rgb_valid %b map_out_valid %b",
@@ -1378,8 +1379,7 @@ module aloe_dms_tb;
     return image;
   endfunction
 
-  // 16 x 16 tiles: a straight edge at every direction's angle through the tile's middle block
-  // corner, rising over two pixels, first one way and then the other, then period-8 gratings
+  // edges through each tile's middle block corner, both ways round, then gratings
   function automatic int_array_t direction_image(int width, int height, int bayer);
     int_array_t image;
     int low[4][3] = '{'{0, 0, 0}, '{800, 800, 800}, '{3500, 1800, 400}, '{2000, 600, 2000}};
@@ -1700,7 +1700,7 @@ module aloe_dms_tb;
   endtask
 
   // tests
-  // The sensor's raster: 1,920 pixels in a line period of 1,120 cycles, with rows past the fill.
+  // sensor raster, with rows past the fill
   task automatic test_workload();
     traffic_t t;
     real rate;
@@ -1749,8 +1749,7 @@ module aloe_dms_tb;
     check_counters();
   endtask
 
-  // Every direction's edge in every phase with the hysteresis off, so that each code is the best
-  // at some block corner and leaves on map_out, then with the map and left steps on.
+  // direction tiles in every phase, hysteresis off and then on
   task automatic test_directions();
     traffic_t t;
     coverage_required = 1;
@@ -2245,6 +2244,103 @@ module aloe_dms_tb;
     end
   endtask
 
+  // cycles from the pixel reset pin's release until raw_ready is high
+  task automatic measure_release(output int cycles);
+    cycles = 0;
+    while (raw_ready !== 1'b1) begin
+      @(negedge pix_clk);
+      cycles++;
+      if (cycles > 100) stop_with("raw_ready never rose after the pixel reset");
+    end
+  endtask
+
+  // resets with test_mode high
+  task automatic test_test_mode();
+    traffic_t t;
+    traffic_t slow;
+    int started;
+    int release_cycles[2];
+    bit [31:0] data;
+    write_settings(64, 16, 32'h07 | (32'd3 << 4), {16'd20, 16'd300});
+    settle();
+    t = plain_traffic(64, 16);
+    t.vector_kind = 4;
+    t.dma_gap = 12;
+
+    // the release without test_mode, for comparison
+    drain();
+    raw_abort = 1;
+    pixel_reset(RESET_NS);
+    measure_release(release_cycles[0]);
+    check_defaults();
+    settle();
+
+    // settings written in test_mode reach the pixel domain
+    test_mode = 1'b1;
+    reg_write_value(ADDR_CONTROL, 32'h07 | (32'd1 << 4));
+    settle();
+    for (int i = 0; i < 2; i++)
+      send_frame(t);
+    check_counters();
+
+    // register resets, odd and even in number, then both together
+    for (int i = 0; i < 4; i++) begin
+      drain();
+      #($urandom_range(20));
+      register_reset_with_access(RESET_NS);
+      reg_write_value(ADDR_GEOMETRY, {16'd16, 16'd64});
+      reg_write_value(ADDR_CONTROL, 32'h07 | (32'(i) << 4));
+      settle();
+      send_frame(t);
+      check_counters();
+    end
+    drain();
+    raw_abort = 1;
+    both_reset(RESET_NS);
+    check_defaults();
+    reg_write_value(ADDR_GEOMETRY, {16'd16, 16'd64});
+    settle();
+    send_frame(t);
+    check_counters();
+
+    // pixel reset in mid-frame with both streams running, and the counters read inside it
+    send_frame(t);
+    slow = t;
+    slow.dma_gap = 100;
+    slow.map_row_gap = 200;
+    slow.vector_row_gap = 200;
+    queue_dma(slow);
+    started = frames_started;
+    queue_raw_image(t, make_image(64, 16, -1));
+    wait_input(started, 5 * 32);
+    raw_abort = 1;
+    fork
+      pixel_reset(400.0);
+      begin
+        #(40.0);
+        reg_read_value(ADDR_FRAMES, data);
+        if (data !== 0) fail($sformatf("FRAMES read %h in a pixel reset in test_mode", data));
+      end
+    join
+    measure_release(release_cycles[1]);
+    $display("raw_ready high %0d cycles after the pixel reset, %0d in test_mode", release_cycles[0],
+             release_cycles[1]);
+    if (release_cycles[1] >= release_cycles[0])
+      fail("the pixel reset was not taken past its synchronizer in test_mode");
+
+    // The register side can start the settings transfer before the pixel side's synchronizers
+    // have refilled, so the transfer may be lost. A pixel reset without test_mode restores it.
+    settle();
+    test_mode = 1'b0;
+    raw_abort = 1;
+    pixel_reset(RESET_NS);
+    check_defaults();
+    settle();
+    for (int i = 0; i < 2; i++)
+      send_frame(t);
+    check_counters();
+  endtask
+
   // each reset alone and both together, odd and even numbers of writes, accesses right after
   task automatic test_resets();
     traffic_t t;
@@ -2429,6 +2525,7 @@ module aloe_dms_tb;
       "reset_mid_frame": test_reset_mid_frame();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
+      "test_mode": test_test_mode();
       default: fail({"unknown test ", name});
     endcase
   endtask
