@@ -134,6 +134,11 @@ Resets
 and released through a two-stage synchronizer in its own domain. In
 ``test_mode`` the pins drive the flip-flops' resets directly. Each must be held
 low for at least 100 ns, which is 13 ``pix_clk`` and 5 ``reg_clk`` cycles.
+``test_mode`` is low in function and high only in scan test. With it high the
+resets bypass the synchronizers, so the settings rule after a pixel reset does
+not hold: a settings transfer that the register side starts as the pixel reset
+ends can be lost, and the pixel side then keeps the reset settings until the
+next write.
 
 While a domain is in reset it holds every valid, ready and ``reg_ack`` that it
 drives low, so no port accepts or offers a transfer. A domain's logic leaves

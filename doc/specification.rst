@@ -82,7 +82,7 @@ Each direction has 9 terms, the 9 candidate terms nearest its line through
 the centre: candidates are ordered by the square of the perpendicular distance
 of the term's midpoint (halfway between ``p`` and the interpolated point) from
 that line, then by the square of its distance along the line from the centre,
-then by ``x``, ``y`` and ``e`` (``e = +1`` first). The score is::
+then by ``x``, ``y`` and ``e`` (``e = -1`` first). The score is::
 
     score[k] = (sum of the 9 terms) >> 6
 
