@@ -137,8 +137,8 @@ low for at least 100 ns, which is 13 ``pix_clk`` and 5 ``reg_clk`` cycles.
 ``test_mode`` is low in function and high only in scan test. With it high the
 resets bypass the synchronizers, so the settings rule after a pixel reset does
 not hold: a settings transfer that the register side starts as the pixel reset
-ends can be lost, and the pixel side then keeps the reset settings until the
-next write.
+ends can be lost, and the pixel side then keeps the reset settings. Resets in
+function are taken with ``test_mode`` low.
 
 While a domain is in reset it holds every valid, ready and ``reg_ack`` that it
 drives low, so no port accepts or offers a transfer. A domain's logic leaves
