@@ -16,7 +16,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $layout_dir/finish.odb
+read_db $layout_dir/route.odb
 
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
@@ -70,32 +70,37 @@ puts $summary "parasitics: [read_parasitics]"
 set before [slack_line]
 puts $summary "before: $before"
 
+proc masters {} {
+  lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}
+}
+
+# sign-off reads the slow corner with the extraction's capacitance times 1.12,
+# which the flow's own extraction leaves out, so the limits are repaired with
+# that margin
 set setup_missed [expr {[sta::worst_slack -max] < $eco_setup_margin}]
 set hold_missed [expr {[sta::worst_slack -min] < $eco_hold_margin}]
-set changed 0
-if {$setup_missed || $hold_missed} {
-  set changed 1
-  remove_fillers
-  global_route -start_incremental
-  if {$setup_missed} {
-    repair_timing -setup -setup_margin $eco_setup_margin
-  }
-  if {$hold_missed} {
-    repair_timing -hold -hold_margin $eco_hold_margin
-  }
-  detailed_placement
-  global_route -end_incremental
+set before_masters [masters]
+global_route -start_incremental
+repair_design -cap_margin $eco_cap_margin
+if {$setup_missed} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {$hold_missed} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+detailed_placement
+global_route -end_incremental
+set changed [expr {[masters] ne $before_masters}]
+if {$changed} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
   file delete $eco_dir/eco_drc.rpt
   detailed_route -output_drc $eco_dir/eco_drc.rpt -verbose 1
-  filler_placement $fill_cells
   global_connect
   check_placement -verbose
 }
 puts $summary "changed: [expr {$changed ? "yes" : "no, nothing missed the margins"}]"
 
-write_db $eco_dir/eco.odb
-write_def $eco_dir/${top}_final.def
+write_db $layout_dir/eco.odb
 set antenna_nets [check_antennas -report_file $eco_dir/eco_antennas.rpt]
 
 # after the edits the given spef no longer fits, so the result is judged on the
@@ -114,7 +119,3 @@ if {[file exists $eco_dir/eco_drc.rpt]} {
 }
 puts $summary "router violations $drc_count, nets over the antenna ratio $antenna_nets"
 close $summary
-
-exec klayout -zz -rd def_file=$eco_dir/${top}_final.def -rd gds_file=$eco_dir/$top.gds -rd top=$top \
-  -rd lef_files=[join [concat $tech_lef $cell_lef $macro_lefs] ,] -rd cell_gds=[join $gds_files ,] \
-  -rd layer_map=$gds_layer_map -r $flow_dir/merge_gds.py 2>@1

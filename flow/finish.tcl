@@ -7,7 +7,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_db $layout_dir/route.odb
+read_db $layout_dir/eco.odb
 
 # fill without decap, whose metal1 breaks the kit's M1.b rule
 filler_placement $fill_cells

@@ -31,6 +31,7 @@ pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
 finish: $(LAYOUT_DIR)/finish.odb
 
 # outline, macros, keep-outs, pins and the scan swap
@@ -78,9 +79,23 @@ $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.inputs
 	$(call run_stage,route,$(ROUTE_THREADS))
 	@cat $(LAYOUT_DIR)/route_summary.txt
 
+# the timing and limit eco on the routed database, against sign-off's
+# parasitics if ECO_SPEF_DIR names them, else the routing stage's extraction
+ECO_SPEF_DIR ?=
+$(LAYOUT_DIR)/eco.inputs: $(LAYOUT_DIR)/route.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef flow/settings.tcl flow/eco.tcl \
+	  $(SDC_FUNC) $(PLATFORM_VIEWS) $(PLATFORM_TIMING) $(wildcard $(ECO_SPEF_DIR)/*.spef),)
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
+	@mkdir -p $(LAYOUT_DIR)/eco
+	$(LAYOUT_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) LAYOUT_THREADS=$(ROUTE_THREADS) $(OPENROAD_EXE) -no_init -no_splash \
+	  -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(LAYOUT_DIR)/eco/eco.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/eco/eco.log; rm -f $(LAYOUT_DIR)/eco.odb; exit 1; }
+	@cat $(LAYOUT_DIR)/eco/eco_summary.txt
+
 # fill, the final database and def, and the gds
-$(LAYOUT_DIR)/finish.inputs: $(LAYOUT_DIR)/route.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/route.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py \
+$(LAYOUT_DIR)/finish.inputs: $(LAYOUT_DIR)/eco.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/eco.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py \
 	  $(PLATFORM_VIEWS) $(GDS_FILES) $(GDS_LAYER_MAP),)
 
 $(LAYOUT_DIR)/finish.odb: $(LAYOUT_DIR)/finish.inputs
@@ -88,15 +103,6 @@ $(LAYOUT_DIR)/finish.odb: $(LAYOUT_DIR)/finish.inputs
 	@tail -1 $(LAYOUT_DIR)/finish.log
 
 $(FINAL_DEF) $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb
-
-# timing eco on the finished layout, against sign-off's parasitics if
-# ECO_SPEF_DIR names them; the result stands beside the flow's in eco/
-ECO_SPEF_DIR ?=
-eco: $(FINAL_GDS)
-	@mkdir -p $(LAYOUT_DIR)/eco
-	$(LAYOUT_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD_EXE) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
-	  flow/eco.tcl > $(LAYOUT_DIR)/eco/eco.log 2>&1 || { tail -30 $(LAYOUT_DIR)/eco/eco.log; exit 1; }
-	@cat $(LAYOUT_DIR)/eco/eco_summary.txt
 
 include flow/views.mk
 

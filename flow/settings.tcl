@@ -142,6 +142,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # timing eco on the finished layout
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02
+set eco_cap_margin 12
 
 # hand-off views
 set view_libs(slow) $platform(slow_lib_files)
