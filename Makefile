@@ -19,7 +19,7 @@ BENCH_TOP := $(call design_json,design["bench"]["top"])
 BENCH_FILES := $(call design_json," ".join(design["bench"]["files"]))
 BENCH_CELLS := $(wildcard tb/cells/*.v)
 
-.PHONY: all platform synth eqcheck bench early directions check-macros check-generated test signoff-bench signoff-mutants signoff-layout signoff signoff-all \
+.PHONY: all platform synth eqcheck bench register-checks early directions check-macros check-generated test signoff-bench signoff-mutants signoff-layout signoff signoff-all \
   clean FORCE
 all: synth
 
@@ -99,6 +99,15 @@ bench:
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_RUNS)
 	$(run_bench)
 
+# the register file's own assertions, bound to it, on the runs that reset and write
+register-checks: BENCH_DIR := $(BUILD)/register_checks
+register-checks: BENCH_RUNS := $(BUILD)/register_checks/runs.txt
+register-checks: BENCH_FILES := tb/aloe_registers_checks.sv $(BENCH_FILES)
+register-checks:
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' +test=settings_race "+test=resets,test_mode" +test=reset_sweep > $(BENCH_RUNS)
+	$(run_bench)
+
 # sign-off constraints and taps on the placed design
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -125,7 +134,7 @@ check-generated:
 # continuous integration
 LAYOUT_TEST_TARGET ?= views
 SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
-TEST_STEPS := check-generated signoff-bench signoff-mutants synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros \
+TEST_STEPS := check-generated signoff-bench register-checks signoff-mutants synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros \
   check-tm2 scan-sim xcheck signoff-layout
 test:
 	$(call run_steps,$(TEST_STEPS))
