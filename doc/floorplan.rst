@@ -149,12 +149,11 @@ with the square of the distance between stacks, and the top metal 1 pitch sets
 that distance. At 37.8 um a net, no point of a rail lies more than 18.9 um from
 a stack. The static drop is judged with sources where the chip's top metal 2
 straps will cross the block's top metal 1 straps, at the chip grid pitch that
-the integration notes give. With sources every 200 um along each strap, an
-input activity of 0.2 (test pins and resets held still) and the typical corner,
-the placed design draws 74 mW, and the worst drop is 5.0 mV (0.42%) on ``VDD``
-and 2.6 mV (0.22%) on ``VSS``. This is an estimate before the clock tree and
-without the workload's activity. It leaves most of the 3% limit to the chip's
-own grid, since the drops of the two levels add.
+the integration notes give. With sources every 200 um along each strap (980
+feed points), the workload's activity and the typical corner, sign-off's
+record run on commit ``b07f1b4`` read 113.1 mW and a worst static drop of
+0.56 mV (0.047%). That leaves nearly all of the 3% limit to the chip's own
+grid, since the drops of the two levels add.
 
 No top metal 2 is drawn, and no routing track is made on it, so the rule for
 top metal 2 lines wider than 5 um has nothing to apply to.

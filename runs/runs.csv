@@ -4,3 +4,6 @@ route_channel_congestion,2026-12-25,1a6d875,detailed route,0.847,0.000,0.082,0,0
 route_first_gds,2026-12-25,66f2458,GDS and sign-off,0.945,0.000,0.102,0,0,1242472
 signoff_pass,2026-12-25,1af59cb,GDS and sign-off,0.558,0.000,0.033,0,0,1251083
 make_signoff_clean,2026-12-25,d05d2c6,GDS and sign-off,0.558,0.000,0.033,0,0,1251083
+route_direction_scoring,2026-12-25,7a6ddad,detailed route,0.436,0.000,0.075,0,0,1849249
+eco_macro_output_cap,2026-12-25,b07f1b4,GDS and sign-off,0.653,0.000,0.107,0,0,1849249
+signoff_direction_scoring,2026-12-25,b07f1b4,GDS and sign-off,0.653,0.000,0.107,0,0,1849249
