@@ -1,0 +1,56 @@
+Aloe-DMS release notes
+======================
+
+Version 1.0
+-----------
+
+Version 1.0 is the first release of ``aloe_dms`` to chip integration: the
+full-size demosaic engine with a score and a green candidate for every one of
+its 12 directions, closed on IHP SG13G2 with 15 SRAM macros of the current
+memory release and none of the withdrawn 512x64 shape.
+
+The release is the commit whose clean-checkout ``make signoff`` gives
+``SIGNOFF PASS`` with every own check passing. It is named here and in the
+README once that run has passed.
+
+Contents
+~~~~~~~~
+
+- RTL frozen at ``d91bfbf``, DIRECTIONS = 12, 81,933 synthesized cells.
+- The outline of 1,895.04 x 2,094.12 um, the north-edge pin order of the
+  flow's pin-order file, and a latency of three line periods plus 19 cycles.
+- The flow from synthesis to GDS with its ECO stage, and ``make views`` for the
+  hand-off views (GDS, LEF, Liberty per corner and mode, netlist, SPEF per
+  corner, SDC per mode) with their check. The views are built, not kept in
+  the repository.
+- The Aloe-DMS specification, direction term tables, interface specification,
+  floorplan, memory map, integration notes and design review.
+- The reference model and self-checking testbench, the latency check results
+  and the run records.
+
+Figures
+~~~~~~~
+
+Setup +0.653 ns at the slow corner, hold +0.107 ns at the fast corner, scan
+shift setup +6.665 ns, DRC 0 and LVS clean, static IR drop 0.047%, 113.1 mW at
+the workload's activity, 2.000 pixels a cycle, and ``L`` = 19 on every beat of
+every run on the RTL and both netlists. The README gives the full table with
+the run that made each figure.
+
+Open items
+~~~~~~~~~~
+
+- The design is 78% of the planned 105,000 cells at the largest accepted
+  DIRECTIONS value; the planned size is corrected to about 82,000 cells.
+- The unique best direction on an edge is held for edges that rise over 2
+  pixels, not for sharper ones at D = 8 and 12.
+- With ``test_mode`` high a settings transfer that starts as a pixel reset
+  ends can be lost; resets in function are taken with ``test_mode`` low.
+- Three mutants survive sign-off's mutation run and are killed only by the
+  register file's bound assertions.
+- Density rules are not run, the GDS has no metal density fill, and the SRAM
+  macros are black boxes to DRC and LVS.
+- The static IR figure assumes the chip grid of the integration notes.
+
+From this release on, the released design stays buildable as it is: later
+work changes it only in its own scripts and configurations.
