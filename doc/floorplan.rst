@@ -183,6 +183,21 @@ synchronizer (a flop whose data comes from the other clock's flops or from a
 constant): such a flop is moved back from the end. Each scan output gets a
 buffer of its own, and the constants that drove the outputs before are removed.
 
+Data flow
+---------
+
+The widest buses are the window (360 bits a beat, from the window former at
+the middle of the west column) and the scores (2 x 12 x 18 = 432 bits a beat,
+from the gradient unit into the stabilizer). The gradient unit computes its
+terms straight from the window and the green unit takes from it only the sums
+of the sample pairs that its candidates use, 90 bits a pixel, which it carries
+down the nine stages while the codes come back. The candidates (2 x 12 x 16
+bits) are formed only in the last stage and reduced at once to the 32 bits of
+green that go east. The block is placed flat, so no unit has a region of its
+own: the gradient, which is most of the cells, fills the middle strip and the
+pocket below the east column, and the placer keeps each unit's cells near
+the wires it drives.
+
 Placement
 ---------
 
