@@ -9,9 +9,10 @@ full-size demosaic engine with a score and a green candidate for every one of
 its 12 directions, closed on IHP SG13G2 with 15 SRAM macros of the current
 memory release and none of the withdrawn 512x64 shape.
 
-The release is the commit whose clean-checkout ``make signoff`` gives
-``SIGNOFF PASS`` with every own check passing. It is named here and in the
-README once that run has passed.
+Release 1.0 is commit ``7715531``. ``make signoff`` on a clean checkout of
+it gave ``SIGNOFF PASS`` (30 checks passed; frozen, rebuilt, levels and faults
+not applicable), and every own check passed beside it, as the release record
+in the run records gives. CI passed on a fresh clone of the same commit.
 
 Contents
 ~~~~~~~~

@@ -7,3 +7,4 @@ make_signoff_clean,2026-12-25,d05d2c6,GDS and sign-off,0.558,0.000,0.033,0,0,125
 route_direction_scoring,2026-12-25,7a6ddad,detailed route,0.436,0.000,0.075,0,0,1849249
 eco_macro_output_cap,2026-12-25,b07f1b4,GDS and sign-off,0.653,0.000,0.107,0,0,1849249
 signoff_direction_scoring,2026-12-25,b07f1b4,GDS and sign-off,0.653,0.000,0.107,0,0,1849249
+release_1_0,2026-12-25,7715531,GDS and sign-off,0.653,0.000,0.107,0,0,1849249

@@ -15,19 +15,20 @@ shape.
 
 <img src="doc/images/layout.png" alt="routed layout" width="300">
 
-**Status.** The RTL is frozen at `d91bfbf` (second freeze, after the
-direction-scoring revision; the specification's section RTL freeze). A fresh
-clone of commit `b07f1b4` was rebuilt from the RTL to GDS and sign-off ran
-whole on it: `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels,
-faults and record not applicable), recorded in `runs/signoff.csv` and
-`runs/signoff_direction_scoring.rst`. The project's own checks and a
-clean-checkout `make signoff` of the release candidate are recorded with the
-release (below). `signoff/pending` is empty.
+**Status: signed off, release 1.0.** The RTL is frozen at `d91bfbf` (second
+freeze, after the direction-scoring revision; the specification's section RTL
+freeze). `make signoff` on a clean checkout of commit `7715531` rebuilt the
+block from RTL to GDS and gave `SIGNOFF PASS` (30 checks passed; frozen,
+rebuilt, levels and faults not applicable), and every own check passed beside
+it (views, equivalence with the RTL, floorplan, withdrawn macro, TopMetal2,
+scan shift through all nine chains, X check): `runs/release_1_0.rst`.
+`signoff/pending` is empty. Release 1.0 is commit `7715531`.
 
 ## Targets and results
 
-Figures are from that sign-off run (sign-off 1.6d, commit `b07f1b4`) and the
-testbench runs it made. Timing is with extracted parasitics, 5% derates and
+Figures are from the release sign-off run (sign-off 1.6d, `make signoff` on a
+clean checkout of commit `7715531`) and the testbench runs it made; the record
+run on `b07f1b4` gave the same figures. Timing is with extracted parasitics, 5% derates and
 the locked uncertainties.
 
 | Target | Required | Measured |
@@ -81,14 +82,17 @@ the locked uncertainties.
 - The kit's extraction rules are nominal only; sign-off takes the slow and
   fast corners as 1.12 and 0.88 times their capacitance, and the three SPEF
   views hold the same RC values.
-- CI takes about 45 minutes, over the 30 aimed at, mostly in the equivalence
-  proof of the final netlist (about 17 minutes) and the layout checks.
+- CI took 36 minutes on a fresh clone of `7715531`, over the 30 aimed at,
+  mostly in the equivalence proof of the final netlist and sign-off's layout
+  checks.
 - The hand-off views are built by `make views` and are not committed.
 
 ## Release
 
-Release 1.0 is prepared (`doc/release_notes.rst`). It is declared on the
-commit whose clean-checkout `make signoff` passes, which has not run yet.
+Release 1.0 is commit `7715531` (`doc/release_notes.rst`), whose clean-checkout
+`make signoff` gave `SIGNOFF PASS` with every own check passing. From it on,
+the released design stays buildable: later work changes it only in its own
+scripts and configurations.
 
 ## Layout of the repository
 
