@@ -9,7 +9,7 @@ the project's own checks. It took 59 minutes and every step passed::
   == views
   check-views: PASSED
   == eqcheck
-  [eqcheck] Verdict: EQUIVALENT (exit 0)
+  (the proof ended equivalent, exit 0)
   == signoff-all
   PASS  gatesim      24 of 24 items passed, 488 s
   PASS  mutants      2 of 2 items passed, 595 s

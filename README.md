@@ -47,7 +47,7 @@ the locked uncertainties.
 | Static IR drop | at most 3% a rail at the workload's activity | 0.047% (0.56 mV), fed at the chip grid's crossings every 200 um |
 | SRAM macros | 15 or fewer, none of the withdrawn 512x64 | 15 (14 of 512x32, one of 256x32), no 512x64 in netlist, DEF or GDS |
 | DRC, LVS | clean, no waiver | 0 markers, LVS passes |
-| Equivalence | final netlist equal to the RTL | proved (eqcheck, own step) and final equal to synthesized (sign-off) |
+| Equivalence | final netlist equal to the RTL | proved by the equivalence step, and final equal to synthesized by sign-off |
 | Mutants, coverage | 85% and 70%; 90% of lines and branches | 93.3% and 95%; 99.8% of lines and 99.8% of branches |
 | Size | about 105,000 cells, 1.9 mm2 of cells | 81,933 cells at DIRECTIONS = 12, 1.85 mm2 placed; see below |
 | Power | (no target) | 113.1 mW at the typical corner, workload activity |
