@@ -97,3 +97,8 @@ min = 19
 [[goal]]
 figure = "bench_max_latency_extra_cycles"
 max = 19
+
+# the outline fixed at the second RTL freeze: 1,895.04 x 2,094.12 um at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3968442
