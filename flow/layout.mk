@@ -3,6 +3,7 @@ PLACED_DEF := $(LAYOUT_DIR)/placed.def
 LAST_NETLIST := $(LAYOUT_DIR)/placed.v
 FINAL_DEF := $(LAYOUT_DIR)/$(DESIGN)_final.def
 FINAL_GDS := $(LAYOUT_DIR)/$(DESIGN).gds
+UNFILLED_GDS := $(LAYOUT_DIR)/$(DESIGN)_unfilled.gds
 LAYOUT_OUTPUTS := $(LAYOUT_DIR)/floorplan.def $(PLACED_DEF) $(LAST_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 OPENROAD_EXE ?= openroad
 STAGE_THREADS := 4
@@ -52,12 +53,12 @@ $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.inputs
 
 # placement with the scan chains stitched, its timing and one global route
 $(LAYOUT_DIR)/place.inputs: $(LAYOUT_DIR)/pdn.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/pdn.odb flow/settings.tcl flow/place.tcl flow/scan.tcl \
+	$(call content_stamp,$(LAYOUT_DIR)/pdn.odb flow/settings.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl \
 	  $(SDC_FUNC) $(PLATFORM_VIEWS) $(PLATFORM_TIMING),)
 
 $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.inputs
 	$(call run_stage,place)
-	@cat $(LAYOUT_DIR)/place_summary.txt
+	@cat $(LAYOUT_DIR)/place_summary.txt $(LAYOUT_DIR)/spares_summary.txt
 
 $(PLACED_DEF) $(LAST_NETLIST): $(LAYOUT_DIR)/place.odb
 
@@ -93,7 +94,7 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
 	  || { tail -30 $(LAYOUT_DIR)/eco/eco.log; rm -f $(LAYOUT_DIR)/eco.odb; exit 1; }
 	@cat $(LAYOUT_DIR)/eco/eco_summary.txt
 
-# fill, the final database and def, and the gds
+# filler cells, the final database and def, and the gds before metal fill
 $(LAYOUT_DIR)/finish.inputs: $(LAYOUT_DIR)/eco.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/eco.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py \
 	  $(PLATFORM_VIEWS) $(GDS_FILES) $(GDS_LAYER_MAP),)
@@ -102,7 +103,9 @@ $(LAYOUT_DIR)/finish.odb: $(LAYOUT_DIR)/finish.inputs
 	$(call run_stage,finish)
 	@tail -1 $(LAYOUT_DIR)/finish.log
 
-$(FINAL_DEF) $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb
+$(FINAL_DEF) $(UNFILLED_GDS): $(LAYOUT_DIR)/finish.odb
+
+include flow/fill.mk
 
 include flow/views.mk
 

@@ -27,10 +27,33 @@ source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# the pocket below the east column reaches the rest of the core only round
+# the vector macro's corner, where the gradient's wires out of the pocket
+# overflowed the router's vertical tracks, so its density is capped to bound
+# those wires
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set pocket_x1 [expr {[$core xMax] / double($dbu)}]
+set pocket_y2 [expr {[$core yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] > ([$core xMin] + [$core xMax]) / 2} {
+    set pocket_x1 [expr {min($pocket_x1, [$box xMin] / double($dbu) - $macro_halo_x)}]
+    set pocket_y2 [expr {min($pocket_y2, [$box yMin] / double($dbu) - $macro_halo_y)}]
+  }
+}
+set pocket [create_blockage -region [list $pocket_x1 [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] $pocket_y2] -max_density $pocket_density]
+
 # first placement gives the scan order
 global_placement -density $place_density -random_seed $place_seed
 source $flow_dir/scan.tcl
 scan_stitch
+# spares held in place through the second placement, so that it makes room
+# for them
+source $flow_dir/spares.tcl
+spare_insert [spare_sites] FIRM
 
 # timing- and routability-driven placement with the chains in; the gradient's
 # wires crowd the open corner of the east column, which the router then overflows
@@ -38,9 +61,17 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+# the cap is for the global placer alone, since legalization takes it as a
+# hard blockage
+odb::dbBlockage_destroy $pocket
+spare_release
 estimate_parasitics -placement
 buffer_ports
 repair_design
+detailed_placement
+
+# clusters for the cells that the second placement took out of reach
+spare_insert [spare_gaps $spare_sites] PLACED
 detailed_placement
 improve_placement
 global_connect
@@ -67,8 +98,6 @@ proc path_slack {args} {
   return [format %.3f $slack]
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
@@ -78,7 +107,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {![string match spare_* [$inst getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -94,8 +123,10 @@ report_checks -path_delay max -corner slow -from $macros -group_path_count 3 >> 
 report_checks -path_delay max -corner slow -to $macros -group_path_count 3 >> $report
 report_checks -path_delay max -corner slow -from $loop -to $loop >> $report
 
+spare_report $layout_dir/spares_summary.txt $layout_dir/spare_clusters.txt
+
 set summary [open $layout_dir/place_summary.txt w]
-puts $summary [format "utilization %.1f%% of the core less the macros" \
+puts $summary [format "utilization %.1f%% of the core less the macros, spare cells left out" \
   [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 puts $summary [format "setup worst slack %.3f ns, total %.3f ns" \
   [sta::worst_slack -max] [sta::total_negative_slack -max]]

@@ -108,8 +108,27 @@ set scan_out_buffer sg13g2_buf_2
 
 # placement
 set place_density 0.70
+set pocket_density 60
 set place_seed 1
 set loop_registers {u_stabilizer.stab_out_code*}
+
+# spare cells, a cluster of every kind at each site, flops left free of
+# dont_touch because the clock tree builder stops on a fixed flop
+set spare_kinds {
+  sg13g2_nand2_1 2  sg13g2_nand2_2 1  sg13g2_nor2_1 2  sg13g2_nor2_2 1
+  sg13g2_inv_1 2    sg13g2_inv_4 1    sg13g2_buf_2 1   sg13g2_buf_8 1
+  sg13g2_mux2_1 1   sg13g2_xor2_1 1   sg13g2_xnor2_1 1 sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1  sg13g2_sdfrbp_1 1
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+set spare_pitch 195.0
+set spare_band_depth 15.0
+set spare_mouth_offset 15.0
+set spare_cluster_width 40.0
+set spare_macro_clearance 60.0
+set spare_reach 150.0
+set spare_gap_target 140.0
 
 # clock trees
 set sram_clock pix_clk

@@ -18,7 +18,7 @@ views: $(FUNC_MODELS) $(SHIFT_MODELS)
 	@$(MAKE) --no-print-directory check-views
 	@ls $(VIEWS_DIR)
 
-$(VIEWS_WORK)/inputs: $(LAYOUT_DIR)/finish.odb FORCE
+$(VIEWS_WORK)/inputs: $(LAYOUT_DIR)/finish.odb $(FINAL_GDS) FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/finish.odb $(FINAL_GDS) flow/settings.tcl flow/views.tcl \
 	  $(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_VIEWS) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES) \
 	  $(SETRC_FILE) $(RCX_RULES),)

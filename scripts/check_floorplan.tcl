@@ -360,9 +360,12 @@ verdict clock-pin [expr {abs($clock_x - ($die_x1 + $die_x2) / 2) <= $north_pin_p
 # scan chains, traced back from each output port
 set flops {}
 set plain {}
+set spare_flops {}
 foreach inst $cells {
   set name [[$inst getMaster] getName]
-  if {$name in $scan_masters} {
+  if {$name in $scan_masters && [string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {$name in $scan_masters} {
     lappend flops $inst
   } elseif {[dict exists $scan_map $name]} {
     lappend plain [$inst getName]
@@ -436,6 +439,45 @@ dict for {clock counts} $lengths {
   lappend balance "$clock $counts"
 }
 verdict chains [expr {$chain_problems eq {}}] "lengths [join $balance {, }]; [lrange $chain_problems 0 5]"
+
+# spare clusters: every kind in every cluster, and the spare flops outside the
+# chains with every input tied
+set spare_problems {}
+set clusters {}
+set kinds {}
+foreach inst $cells {
+  set name [$inst getName]
+  foreach {master count} $spare_kinds {
+    set kind [string map {sg13g2_ ""} $master]
+    if {[regexp "^spare_(.+)_${kind}_\\d+\$" $name -> cluster] && [[$inst getMaster] getName] eq $master} {
+      dict incr clusters $cluster
+      dict incr kinds "$cluster $kind"
+    }
+  }
+}
+dict for {cluster total} $clusters {
+  foreach {master count} $spare_kinds {
+    set kind [string map {sg13g2_ ""} $master]
+    if {![dict exists $kinds "$cluster $kind"] || [dict get $kinds "$cluster $kind"] < $count} {
+      lappend spare_problems "$cluster lacks $kind"
+    }
+  }
+}
+foreach inst $spare_flops {
+  if {[info exists chain_of($inst)]} {
+    lappend spare_problems "[$inst getName] is in chain $chain_of($inst)"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set source [source_of [$iterm getNet]]
+      if {[lindex $source 0] ne "inst" || ![string match *tie* [[[lindex $source 1] getMaster] getName]]} {
+        lappend spare_problems "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+      }
+    }
+  }
+}
+verdict spares [expr {[dict size $clusters] > 0 && $spare_problems eq {}}] \
+  "[dict size $clusters] clusters, [llength $spare_flops] spare flops; [lrange $spare_problems 0 5]"
 
 # routing layers, supply pins and the grid over the macros
 set tech [$db getTech]
