@@ -7,8 +7,9 @@ KIT_SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(ma
 
 .PHONY: scan-sim scan-sim-case xcheck xcheck-case
 
-# scan shift through every chain of the stitched netlist
-SCAN_NETLIST ?= $(LAST_NETLIST)
+# scan shift through every chain of the final netlist; the spare flops
+# stand outside the chains
+SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_CHAIN_REPORT ?= $(LAYOUT_DIR)/scan_chains.txt
 SCAN_SIM_LOG ?= $(NETLIST_SIM_DIR)/scan_sim.log
 
@@ -20,7 +21,7 @@ scan-sim:
 	@$(call run_simulation,$(SCAN_SIM_LOG),scan_shift_tb,$(GATE_SIM_OPTIONS) +define+FUNCTIONAL \
 	  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
 	  $$(awk '$$1 == "chain" { printf "+length%s=%s ", $$2, $$4 }' $(SCAN_CHAIN_REPORT)) \
-	  +flops=$$(grep -cE '^ *sg13g2_s?df' $(SCAN_NETLIST))); \
+	  +flops=$$(grep -E '^ *sg13g2_s?df' $(SCAN_NETLIST) | grep -vcE '^ *[a-z0-9_]+ spare_')); \
 	status=$$?; \
 	grep -E '^(chain |FAIL|[0-9]+ of |SCAN )' $(SCAN_SIM_LOG); \
 	if [ $$status -ne 0 ] || ! grep -qx 'SCAN PASS' $(SCAN_SIM_LOG); then \
