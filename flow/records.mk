@@ -1,0 +1,108 @@
+# timing and clock records of a finished layout, for chip integration
+SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/$(DESIGN)
+RECORDS_DIR ?= $(BUILD)/records
+RECORDS_DEF ?= $(FINAL_DEF)
+RECORDS_THREADS := 4
+RECORDS_SLEW_LIMIT ?= 0.6
+RECORDS_TIMER ?= openroad
+
+# the commit that made the layout, which the records name
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+# paths from sign-off's own reports where its run is of this layout
+# (signoff), or all from the sessions here on a spef extracted by sign-off's
+# recipe (records)
+TIMING_SOURCE ?= signoff
+SPEF_DIR ?= $(if $(filter records,$(TIMING_SOURCE)),$(RECORDS_DIR)/parasitics,$(SIGNOFF_RUN_DIR)/parasitics)
+
+# the kit's views as sign-off reads them, which differ from the platform's
+# copies (a later revision of the cell library)
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+records_libs = $(KIT_LIB_DIR)/sg13g2_stdcell_$(1).lib $(foreach macro,$(MACROS),$(SRAM_LIB_DIR)/$(macro)_$(2).lib)
+RECORDS_LIBS_slow := $(call records_libs,slow_1p08V_125C,slow_1p08V_125C)
+RECORDS_LIBS_typ := $(call records_libs,typ_1p20V_25C,typ_1p20V_25C)
+RECORDS_LIBS_fast := $(call records_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+TIMING_SESSIONS := func/slow func/typ func/fast shift/slow shift/fast
+CLOCK_SESSIONS := func_slow func_fast shift_slow shift_fast
+TIMING_SUMMARIES := $(foreach session,$(TIMING_SESSIONS),$(RECORDS_DIR)/timing/$(session)/summary.tsv)
+CLOCK_TABLES := $(foreach session,$(CLOCK_SESSIONS),$(RECORDS_DIR)/clocks/$(session).tsv)
+HOLD_TABLE := $(RECORDS_DIR)/holds/hold_buffers.tsv
+REPAIR_COST := $(RECORDS_DIR)/slews/repair_cost.tsv
+
+# the layout is only read here: it is checked in each recipe and never made
+# by these rules
+define records_env
+LAYOUT_NETLIST=$(NETLIST) LAYOUT_SDC=$(SDC_FUNC) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(RECORDS_THREADS) \
+  RECORDS_LIBS='$(RECORDS_LIBS_$(2))' PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RECORDS_DEF) SPEF_DIR=$(SPEF_DIR) \
+  RECORDS_MODE=$(1) RECORDS_CORNER=$(2) RECORDS_OUT=$(RECORDS_DIR) RECORDS_THREADS=$(RECORDS_THREADS) \
+  RECORDS_SLEW_LIMIT=$(RECORDS_SLEW_LIMIT)
+endef
+
+define run_records
+	@test -f $(RECORDS_DEF) || { echo "no layout at $(RECORDS_DEF)"; exit 1; }
+	@mkdir -p $(RECORDS_DIR)/logs
+	$(call records_env,$(2),$(3)) $(RECORDS_TIMER) -no_init -no_splash -threads $(RECORDS_THREADS) -exit $(1) \
+	  > $(RECORDS_DIR)/logs/$(notdir $(basename $(1)))_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(RECORDS_DIR)/logs/$(notdir $(basename $(1)))_$(2)_$(3).log; exit 1; }
+endef
+
+.PHONY: records records-spef records-timing records-clocks records-holds records-slew-cost timing-paths-record \
+  clock-trees-record \
+  check-timing-excerpts-cases
+
+records: timing-paths-record clock-trees-record
+
+# sign-off's extraction recipe, for a layout that has no sign-off run yet;
+# the sessions refuse these parasitics once the layout has changed
+SPEF_STAMP := $(if $(filter records,$(TIMING_SOURCE)),$(RECORDS_DIR)/parasitics/layout.sha256)
+records-spef: $(RECORDS_DIR)/parasitics/layout.sha256
+
+$(RECORDS_DIR)/parasitics/layout.sha256: scripts/extract_corners.tcl
+	@test -f $(RECORDS_DEF) || { echo "no layout at $(RECORDS_DEF)"; exit 1; }
+	@mkdir -p $(RECORDS_DIR)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RECORDS_DEF) SPEF_DIR=$(RECORDS_DIR)/parasitics \
+	  RECORDS_THREADS=$(RECORDS_THREADS) $(RECORDS_TIMER) -no_init -no_splash -threads $(RECORDS_THREADS) \
+	  -exit scripts/extract_corners.tcl > $(RECORDS_DIR)/logs/extract_corners.log 2>&1 \
+	  || { tail -20 $(RECORDS_DIR)/logs/extract_corners.log; exit 1; }
+
+records-timing: $(TIMING_SUMMARIES)
+records-clocks: $(CLOCK_TABLES)
+records-holds: $(HOLD_TABLE)
+records-slew-cost: $(REPAIR_COST)
+
+$(RECORDS_DIR)/timing/%/summary.tsv: scripts/timing_paths.tcl scripts/records_session.tcl $(SPEF_STAMP)
+	$(call run_records,scripts/timing_paths.tcl,$(word 1,$(subst /, ,$*)),$(word 2,$(subst /, ,$*)))
+
+$(RECORDS_DIR)/clocks/%.tsv: scripts/clock_trees.tcl scripts/records_session.tcl $(SPEF_STAMP)
+	$(call run_records,scripts/clock_trees.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+$(HOLD_TABLE): scripts/hold_buffers.tcl
+	$(call run_records,scripts/hold_buffers.tcl,func,slow)
+
+# what the proposed data slew limit would cost the placement stage's repair
+$(REPAIR_COST): scripts/slew_repair_cost.tcl
+	$(call run_records,scripts/slew_repair_cost.tcl,func,slow)
+
+# the record documents, each rewritten between its generated markers
+TIMING_RECORD_OPTIONS := --paths $(RECORDS_DIR)/timing --layout $(RECORDS_DEF) \
+  --liberty $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib --figures runs/signoff.csv \
+  --source $(TIMING_SOURCE) --layout-commit $(LAYOUT_COMMIT)
+
+timing-paths-record: $(TIMING_SUMMARIES) $(REPAIR_COST)
+	python3 scripts/timing_excerpts.py $(SIGNOFF_RUN_DIR) $(TIMING_RECORD_OPTIONS) --record runs/timing_paths.rst
+
+clock-trees-record: $(CLOCK_TABLES) $(HOLD_TABLE)
+	tclsh scripts/clock_tables.tcl $(RECORDS_DIR) $(RECORDS_DEF) runs/clock_trees.rst
+
+# each bad case must stop the excerpts with an error naming it
+check-timing-excerpts-cases:
+	@for case in tests/cases/timing_*.rpt; do \
+	  rm -rf $(RECORDS_DIR)/case; mkdir -p $(RECORDS_DIR)/case; \
+	  if python3 scripts/timing_excerpts.py --check-report $$case > $(RECORDS_DIR)/case/check.log 2>&1; then \
+	    echo "$$case: not caught"; cat $(RECORDS_DIR)/case/check.log; exit 1; \
+	  else \
+	    echo "$$case: $$(tail -1 $(RECORDS_DIR)/case/check.log)"; \
+	  fi; \
+	done
