@@ -183,6 +183,78 @@ synchronizer (a flop whose data comes from the other clock's flops or from a
 constant): such a flop is moved back from the end. Each scan output gets a
 buffer of its own, and the constants that drove the outputs before are removed.
 
+Spare cells
+-----------
+
+Logic fixes found once the base layers are made are done in metal alone, with
+spare cells placed with the design. The spares stand in clusters, and every
+cluster holds the same set.
+
+=====================  =====  ==============================================
+Cell                   Count  Use
+=====================  =====  ==============================================
+``sg13g2_nand2_1``     2      local logic changes
+``sg13g2_nand2_2``     1      the same, on a longer wire
+``sg13g2_nor2_1``      2      local logic changes
+``sg13g2_nor2_2``      1      the same, on a longer wire
+``sg13g2_inv_1``       2      polarity fixes
+``sg13g2_inv_4``       1      driving a long wire
+``sg13g2_buf_2``       1      delay or a short rebuffer
+``sg13g2_buf_8``       1      rebuffering a loaded net
+``sg13g2_mux2_1``      1      selects and bypasses
+``sg13g2_xor2_1``      1      parity and compare fixes
+``sg13g2_xnor2_1``     1      parity and compare fixes
+``sg13g2_a21oi_1``     1      and-or fixes
+``sg13g2_o21ai_1``     1      or-and fixes
+``sg13g2_sdfrbp_1``    1      a register, of the block's own scan flop type
+``sg13g2_tielo``       5      input ties, at most 8 loads each
+=====================  =====  ==============================================
+
+The stronger NAND, NOR, inverter and buffer are there because the block's
+slowest paths are wire-loaded, with single-strength gates driving 70 to 90 fF.
+A spare flop has the asynchronous reset and scan pins of the function's flops,
+so a register added by a fix can reset with its neighbours and join a chain.
+
+Every input of a spare, the clock pins too, is tied low through the cluster's
+own tie cells, and every output is left open. A spare flop is therefore held in
+reset with a known output. Gates and tie cells are ``dont_touch``, so that
+repair leaves them alone. The flops are not, because the clock tree builder
+stops on a ``dont_touch`` flop. Their clock pins are tied, so they are on no
+tree. The names are ``spare_<cluster>_<kind>_<n>`` (for example
+``spare_grid_r04_c05_mux2_1_0``), the tie cells ``spare_<cluster>_tie_<n>``
+and their nets ``spare_<cluster>_low_<n>``, so a fix finds its cells by query.
+
+=========  ========  =========================================================
+Sites      Clusters  Place
+=========  ========  =========================================================
+grid       74        a 10 x 11 grid over the core at 185.5 x 186.3 um, less
+                     the points inside macro keep-outs; a point within 60 um
+                     of a keep-out is moved 60 um clear of it, because routes
+                     crowd along the macro edges
+north      8         15 um below the core's north edge, under the port pins,
+                     in every grid column that is not over a macro
+mouth      8         15 um into the core from each channel's mouth
+channel    16        inside each channel at one and two thirds of its depth,
+                     near the address fan-out and capture flops
+loop       1         the centroid of the stabilizer loop registers
+registers  1         the centroid of the register file
+gap        4         a cell still more than 140 um from any cluster
+=========  ========  =========================================================
+
+The clusters are placed after the first global placement and the scan
+stitching, and held in place through the timing- and routability-driven
+placement, so that the placer makes room for them. They are then legalized with
+the other cells, and gap clusters are added for cells that the second placement
+took out of reach. The placement stage fails if a cell lies more than 150 um
+from the centroid of its nearest cluster. ``check-floorplan`` holds every
+cluster to the full set and every spare flop to tied inputs outside the chains.
+
+Placement of commit ``b281bea`` gave 112 clusters with 1,904 spare cells and
+560 tie cells, 30,888 um2 or 1.76% of the function's 1,752,638 um2 of cells,
+and no cell more than 142.4 um from a cluster. Spares are counted apart from
+the function in every size figure, and the synthesized cell count does not
+contain them.
+
 Data flow
 ---------
 
@@ -208,7 +280,10 @@ tree and the shift paths are timed. Their paths into ``reg_clk`` flops are false
 in placement, because the pins are still in function and both clocks are one
 in shift. After the first placement and the stitching, placement is redone
 timing- and routability-driven at a density of 0.70, then ports get buffers and cells are
-repaired, legalized and improved. One global route judges congestion and is
+repaired, legalized and improved. The global placer holds the pocket below the
+east column to 60% cell density, because every wire out of the pocket passes
+the vector macro's south-west corner, whose vertical tracks overflowed by one
+once the spare cells were in. Legalization does not see the cap. One global route judges congestion and is
 not kept.
 
 Figures of the placed design, slow corner, ideal clocks:
