@@ -123,6 +123,22 @@ layout-picture: $(FINAL_GDS)
 	  -rd width=600 -r flow/layout_picture.py
 	@ls -l $(LAYOUT_PICTURE)
 
+# one spare cluster among the cells, and the metal3 and metal4 fill round it
+SPARE_PICTURE := doc/images/layout_spares.png
+FILL_PICTURE := doc/images/layout_fill.png
+SPARE_WINDOW = $$(awk '$$1 == "loop" { printf "%.2f %.2f %.2f %.2f", $$2 - 36, $$3 - 24, $$2 + 36, $$3 + 24 }' \
+  $(LAYOUT_DIR)/spare_clusters.txt)
+.PHONY: spare-picture
+spare-picture: $(FINAL_DEF) $(FINAL_GDS)
+	@mkdir -p $(dir $(SPARE_PICTURE))
+	$(LAYOUT_ENV) PICTURE=$(SPARE_PICTURE) PICTURE_WINDOW="$(SPARE_WINDOW)" QT_QPA_PLATFORM=offscreen openroad \
+	  -no_init -no_splash -gui -exit flow/spare_picture.tcl > $(LAYOUT_DIR)/spare_picture.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/spare_picture.log; exit 1; }
+	klayout -zz -rd gds_file=$(FINAL_GDS) -rd layer_props=$(KLAYOUT_LAYER_FILE) -rd png_file=$(FILL_PICTURE) \
+	  -rd width=600 -rd window="$$(echo $(SPARE_WINDOW) | tr ' ' ,)" -rd layers=30/0,30/22,50/0,50/22 \
+	  -r flow/layout_picture.py
+	@ls -l $(SPARE_PICTURE) $(FILL_PICTURE)
+
 # the placed design against the floorplan and scan targets
 CHECK_FLOORPLAN = $(LAYOUT_ENV) $(OPENROAD_EXE) -no_init -no_splash -threads $(STAGE_THREADS) -exit \
   scripts/check_floorplan.tcl
