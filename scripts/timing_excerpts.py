@@ -164,7 +164,7 @@ def excerpt(path_entry, stages=3):
                        and item not in chosen]
             if skipped:
                 lines.append(f"{'':>6} {'':>7} {'':>8} {sum(item['delay'] for item in skipped):8.4f} {'':>8}"
-                             f"  ({len(skipped)} stages left out)")
+                             f"  ({len(skipped)} cells left out)")
         fanout = "" if row["fanout"] is None else str(row["fanout"])
         cap = "" if row["cap"] is None else f"{row['cap']:.2f}"
         cell = f" ({row['cell']})" if row["cell"] else ""
