@@ -94,7 +94,7 @@ timing-paths-record: $(TIMING_SUMMARIES) $(REPAIR_COST)
 	python3 scripts/timing_excerpts.py $(SIGNOFF_RUN_DIR) $(TIMING_RECORD_OPTIONS) --record runs/timing_paths.rst
 
 clock-trees-record: $(CLOCK_TABLES) $(HOLD_TABLE)
-	tclsh scripts/clock_tables.tcl $(RECORDS_DIR) $(RECORDS_DEF) runs/clock_trees.rst
+	tclsh scripts/clock_tables.tcl $(RECORDS_DIR) $(RECORDS_DEF) $(LAYOUT_COMMIT) runs/clock_trees.rst
 
 # each bad case must stop the excerpts with an error naming it
 check-timing-excerpts-cases:
