@@ -62,6 +62,7 @@ LAST_NETLIST ?= $(NETLIST)
 PLACED_DEF ?= $(BUILD)/layout/placed.def
 FINAL_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 include tests/netlist.mk
+include flow/records.mk
 
 # cell counts at each accepted DIRECTIONS value
 DIRECTIONS_VALUES := 4 8 12
