@@ -6,7 +6,7 @@ import time
 import pya
 
 EDGE_SEAL = (39, 0)
-NO_METAL_FILL = (160, 0)
+SRAM_LAYER_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23)]
 ACTIV_NOFILL = (1, 23)
 GATPOLY_NOFILL = (5, 23)
 TOPMETAL2_NOFILL = (134, 23)
@@ -63,7 +63,7 @@ edge = round(float(globals().get("edge", "3.0")) * to_dbu)
 
 # temporary layers must start empty in the top cell, since they are cleared
 # there once the kit's macros have run
-temporary = [EDGE_SEAL, NO_METAL_FILL, ACTIV_NOFILL, GATPOLY_NOFILL, TOPMETAL2_NOFILL]
+temporary = [EDGE_SEAL, *SRAM_LAYER_NOFILL, ACTIV_NOFILL, GATPOLY_NOFILL, TOPMETAL2_NOFILL]
 for layer in temporary + list(FILL_LAYERS.values()):
     if not shapes(layer).is_empty():
         fail(f"the unfilled top cell already has shapes on {layer[0]}/{layer[1]}")
@@ -75,8 +75,11 @@ die = top.bbox()
 log(f"die {die.to_dtype(layout.dbu)}, {original_instances} instances")
 shapes(EDGE_SEAL).insert(pya.Region(die) - pya.Region(die.enlarged(-edge, -edge)))
 
-# keep-outs: srams with their halo on every layer, cell outlines on the
-# device layers, and all of TopMetal2, which belongs to the chip
+# keep-outs: srams with their halo on Metal1 to Metal4, cell outlines on the
+# device layers, and all of TopMetal2, which belongs to the chip; Metal5 and
+# TopMetal1 are filled over the srams, whose own metal ends at Metal4 and whose
+# views leave those layers free for routing, because without that fill the
+# sram columns hold both layers under their global minima
 sram_keepout = pya.Region()
 cell_outlines = pya.Region()
 for instance in top.each_inst():
@@ -86,7 +89,8 @@ for instance in top.each_inst():
         cell_outlines.insert(instance.bbox())
 sram_keepout.merge()
 log(f"sram keep-outs {sram_keepout.count()}")
-shapes(NO_METAL_FILL).insert(sram_keepout)
+for layer in SRAM_LAYER_NOFILL:
+    shapes(layer).insert(sram_keepout)
 shapes(TOPMETAL2_NOFILL).insert(die)
 if "activ" in steps:
     device_keepout = (cell_outlines + sram_keepout).merged()
