@@ -38,11 +38,21 @@ def shapes(layer):
     return top.shapes(layout.layer(*layer))
 
 
+# the metal macro takes the spacing between its fill squares from a dialog
+# in an interactive session; in batch it keeps its defaults of 1.5 and 2.0 um,
+# which leave the routed layers under the kit's density minima, so the spacing
+# is set here in the macro's text as read, within the 0.42 um that it allows
 def run_kit_macro(name):
     path = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "macros",
                         f"sg13g2_filler_{name}.lym")
     log(f"kit macro {name}")
-    pya.Macro(path).run()
+    macro = pya.Macro(path)
+    if name == "Metal":
+        text, count = re.subn(r"('distance_m[1-5]' => )[0-9.]+", rf"\g<1>{metal_spacing}", macro.text)
+        if count != 5:
+            fail(f"the kit's metal macro sets {count} fill spacings, not 5")
+        macro.text = text
+    macro.run()
 
 
 started = time.time()
@@ -60,6 +70,9 @@ macro_masters = set(macros.split())
 halo_x = round(setting("macro_halo_x") * to_dbu)
 halo_y = round(setting("macro_halo_y") * to_dbu)
 edge = round(float(globals().get("edge", "3.0")) * to_dbu)
+metal_spacing = setting("fill_metal_spacing")
+if metal_spacing < 0.42:
+    fail(f"fill spacing {metal_spacing} um is under the kit's 0.42 um")
 
 # temporary layers must start empty in the top cell, since they are cleared
 # there once the kit's macros have run

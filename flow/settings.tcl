@@ -157,6 +157,8 @@ set antenna_margin 10
 
 # finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# spacing between the metal fill squares, the kit's minimum
+set fill_metal_spacing 0.42
 
 # timing eco on the finished layout
 set eco_setup_margin 0.0
