@@ -6,6 +6,10 @@ synth = "build/synth/aloe_dms.v"
 def = "build/layout/aloe_dms_final.def"
 gds = "build/layout/aloe_dms.gds"
 
+# the kit's density rules on the filled gds
+[decks]
+density = true
+
 # the kit's own technology and cell LEF, as the flow reads them
 [platform]
 lef = ["build/platform/lef/sg13g2_tech.lef", "build/platform/lef/sg13g2_stdcell.lef"]
