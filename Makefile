@@ -137,6 +137,10 @@ LAYOUT_TEST_TARGET ?= views
 SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
 TEST_STEPS := check-generated signoff-bench register-checks signoff-mutants synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros \
   check-tm2 scan-sim xcheck signoff-layout
+# the metal fill and the kit's decks are left to make signoff, so the views and
+# the TopMetal2 check here take the unfilled gds, which the fill never changes
+# on TopMetal2
+test: export VIEW_GDS = $(UNFILLED_GDS)
 test:
 	$(call run_steps,$(TEST_STEPS))
 

@@ -167,8 +167,8 @@ report-clocks: $(LAYOUT_DIR)/finish.odb
 
 # the kit's TM2.bR on the gds, where no TopMetal2 may be drawn at all
 .PHONY: check-tm2 check-tm2-cases
-check-tm2: $(FINAL_GDS)
-	python3 scripts/check_tm2_spacing.py $(FINAL_GDS) --top $(DESIGN)
+check-tm2: $(VIEW_GDS)
+	python3 scripts/check_tm2_spacing.py $(VIEW_GDS) --top $(DESIGN)
 
 # the bad case holds one wide line too near a narrow one, and three pairs that
 # keep the rule by space, run length or width

@@ -12,20 +12,23 @@ SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(
 # that and stays well inside the 50 ps hold uncertainty
 VIEW_TOLERANCE := 0.010
 
+# the filled gds, or the unfilled one where only the timing views matter
+VIEW_GDS ?= $(FINAL_GDS)
+
 .PHONY: check-views views-cases
 
 views: $(FUNC_MODELS) $(SHIFT_MODELS)
 	@$(MAKE) --no-print-directory check-views
 	@ls $(VIEWS_DIR)
 
-$(VIEWS_WORK)/inputs: $(LAYOUT_DIR)/finish.odb $(FINAL_GDS) FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/finish.odb $(FINAL_GDS) flow/settings.tcl flow/views.tcl \
+$(VIEWS_WORK)/inputs: $(LAYOUT_DIR)/finish.odb $(VIEW_GDS) FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/finish.odb $(VIEW_GDS) flow/settings.tcl flow/views.tcl \
 	  $(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_VIEWS) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES) \
 	  $(SETRC_FILE) $(RCX_RULES),)
 
 # $(1) corner, $(2) mode, $(3) constraints
 define write_views
-	$(LAYOUT_ENV) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) $(OPENROAD_EXE) -no_init -no_splash \
+	$(LAYOUT_ENV) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) VIEW_GDS=$(VIEW_GDS) $(OPENROAD_EXE) -no_init -no_splash \
 	  -threads $(STAGE_THREADS) -exit flow/views.tcl > $(VIEWS_WORK)/$(2)_$(1).log 2>&1 \
 	  || { tail -30 $(VIEWS_WORK)/$(2)_$(1).log; rm -f $@; exit 1; }
 endef

@@ -63,5 +63,5 @@ if {$corner eq "slow"} {
 if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
   write_verilog -remove_cells $fill_cells $views_dir/$top.v
-  file copy -force $layout_dir/$top.gds $views_dir/$top.gds
+  file copy -force $::env(VIEW_GDS) $views_dir/$top.gds
 }
