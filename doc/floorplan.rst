@@ -249,7 +249,7 @@ took out of reach. The placement stage fails if a cell lies more than 150 um
 from the centroid of its nearest cluster. ``check-floorplan`` holds every
 cluster to the full set and every spare flop to tied inputs outside the chains.
 
-Placement of commit ``b281bea`` gave 112 clusters with 1,904 spare cells and
+Placement of commit ``4abf03d`` gave 112 clusters with 1,904 spare cells and
 560 tie cells, 30,888 um2 or 1.76% of the function's 1,752,638 um2 of cells,
 and no cell more than 142.4 um from a cluster. Spares are counted apart from
 the function in every size figure, and the synthesized cell count does not
@@ -283,38 +283,37 @@ timing- and routability-driven at a density of 0.70, then ports get buffers and 
 repaired, legalized and improved. The global placer holds the pocket below the
 east column to 60% cell density, because every wire out of the pocket passes
 the vector macro's south-west corner, whose vertical tracks overflowed by one
-once the spare cells were in. Legalization does not see the cap. One global route judges congestion and is
-not kept.
+once the spare cells were in. Legalization does not see the cap. One global
+route judges congestion and is not kept.
 
 Figures of the placed design, slow corner, ideal clocks:
 
 ===================================  =========
 Item                                 Value
 ===================================  =========
-Utilization, cells after repair      66.4%
-Worst setup slack                    -0.126 ns
-Total negative setup slack           -1.748 ns
-SRAM reads                           +0.124 ns
-SRAM inputs (setup)                  +4.330 ns
-Stabilizer loop                      +2.304 ns
-Raw in, out                          +3.865, +3.430 ns
-Motion vectors in, out               +3.403, +3.178 ns
-Previous map in, out                 +2.729, +2.433 ns
-Current map in, out                  +1.150, +2.435 ns
-RGB in, out                          +0.838, +3.331 ns
-Register port in, out                +5.006, +10.059 ns
-Worst hold slack                     -0.489 ns
-Gcell edges over adjusted capacity   7
+Utilization, cells after repair      66.5%
+Worst setup slack                    +0.236 ns
+Total negative setup slack           0.000 ns
+SRAM reads                           +0.236 ns
+SRAM inputs (setup)                  +4.422 ns
+Stabilizer loop                      +2.822 ns
+Raw in, out                          +3.867, +3.418 ns
+Motion vectors in, out               +3.423, +3.237 ns
+Previous map in, out                 +2.641, +2.456 ns
+Current map in, out                  +0.942, +2.423 ns
+RGB in, out                          +0.675, +3.399 ns
+Register port in, out                +4.915, +10.025 ns
+Worst hold slack                     -0.476 ns
+Gcell edges over adjusted capacity   0
 ===================================  =========
 
 These figures are from ``make place`` on the DIRECTIONS = 12 netlist of the
-RTL of commit ``d91bfbf`` with the flow of commit ``7a6ddad``. The worst setup
-miss at placement is 1.6% of the period, within the 5% that is allowed before
-routing, and the clock tree stage ends with +0.558 ns. The overflow of this
-estimate lies at the open south corner of the east column, and the global
-route of the routing stage, after repair, has none. All hold misses are at
-SRAM data, mask and address inputs, which the early SRAM clock of the clock
-tree stage covers. The figures after routing are in the run records.
+RTL of commit ``d91bfbf`` with the flow of commit ``4abf03d``, spare cells in
+and left out of the utilization. The clock tree stage ends with +0.624 ns, and
+the routing stage's global route has no edge over capacity before or after
+repair. All hold misses at placement are at SRAM data, mask and address
+inputs, which the early SRAM clock of the clock tree stage covers. The
+figures after routing are in the run records.
 
 Make targets
 ------------
@@ -326,7 +325,8 @@ Target                      Result in ``build/layout``
 ``pdn``                     ``pdn.odb``
 ``place``                   ``place.odb``, ``placed.def``, ``placed.v``,
                             ``place_timing.rpt``, ``place_summary.txt``,
-                            ``congestion.rpt``, ``scan_chains.txt``
+                            ``congestion.rpt``, ``scan_chains.txt``,
+                            ``spares_summary.txt``, ``spare_clusters.txt``
 ``picture``                 ``doc/images/placement.png``
 ``check-floorplan``         the placed design against the targets below
 ``check-floorplan-cases``   each bad case in ``tests/cases`` must fail the check
@@ -338,7 +338,8 @@ settings, to these targets: outline and margins, aspect at most 1.6, starting
 utilization of 62 +- 2%, 15 macros of the two masters, none turned, the column
 and channel arrangement above, no cell in a keep-out, a soft blockage at every
 channel mouth, the pin edges and order with ``pix_clk`` at the middle, every
-flop a scan flop in exactly one chain of its own clock, balanced chains, no
-chain ending on a synchronizer's first stage, routing from Metal1 to TopMetal1
+flop but the spares a scan flop in exactly one chain of its own clock,
+balanced chains, no chain ending on a synchronizer's first stage, every spare
+cluster whole and every spare flop tied, routing from Metal1 to TopMetal1
 with nothing on TopMetal2, supply pins on TopMetal1, and metal5 straps on the
 metal4 supply pins of every macro.
