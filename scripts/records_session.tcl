@@ -47,11 +47,38 @@ set ::clock_tree_built 1
 read_sdc $sdc_files($mode)
 
 # a spef of another layout leaves nets bare: refuse to time on it
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   error "cannot read report_parasitic_annotation"
 }
-if {$unannotated > 0} {
-  error "$unannotated drivers have no parasitics in $spef"
+
+# an output on no net (the spare cells' outputs) is listed too, though it
+# has no wire to extract, so only drivers of a net are held to the spef
+set unannotated 0
+set floating 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] eq ""} {
+    error "report_parasitic_annotation lists $name, which is no pin of the design"
+  }
+  if {$pin ne "" && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+    incr floating
+  } else {
+    incr unannotated
+    if {$unannotated <= 5} {
+      puts "no parasitics: $name"
+    }
+  }
 }
+if {$unannotated + $floating != $listed} {
+  error "read [expr {$unannotated + $floating}] of the $listed unannotated drivers listed"
+}
+if {$unannotated > 0} {
+  error "$unannotated drivers of nets have no parasitics in $spef"
+}
+puts "unannotated drivers: $listed, all of them on no net"
 set_cmd_units -time ns -capacitance fF -resistance kohm
