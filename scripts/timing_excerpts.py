@@ -322,7 +322,7 @@ def generate(args):
             if abs(figure - mine) > 0.0005:
                 raise ReportError(f"own {mode} {corner} {side} slack {mine:.4f} differs from sign-off's {figure:.4f}")
         source_lines.append(f"The worst paths come from sign-off's reports in ``{run}`` "
-                            f"(verdict {report.get('verdict')}); the port groups come from the own sessions, "
+                            f"(verdict {report.get('verdict')}). The port groups come from the own sessions, "
                             "whose worst slacks equal sign-off's at every corner shown.")
     else:
         chosen = {(mode, corner, side): own[mode, corner][side]
@@ -391,7 +391,7 @@ def generate(args):
                           f"{row['driver_x_um']}, {row['driver_y_um']}") for row in nets])
     spread = read_tsv(paths_dir / "func" / "slow" / "spread.tsv",
                       ["cells", "count", "x_min_um", "x_max_um", "y_min_um", "y_max_um"])
-    out.append("Where the window registers and each direction's term registers are placed:")
+    out.append("Where the launch register's array and every array like the capture register's are placed:")
     out += [""] + table(["Registers", "Count", "x, um", "y, um"],
                         [(row["cells"], row["count"], f"{row['x_min_um']} to {row['x_max_um']}",
                           f"{row['y_min_um']} to {row['y_max_um']}") for row in spread])
