@@ -17,8 +17,9 @@ Views
 ==================================  ===================================================
 File                                Contents
 ==================================  ===================================================
-``aloe_dms.gds``                    the merged layout, filler cells and the 15 SRAM
-                                    macros included, Metal1 to TopMetal1
+``aloe_dms.gds``                    the merged layout, filler cells, spare cells, metal
+                                    fill and the 15 SRAM macros included, Metal1 to
+                                    TopMetal1
 ``aloe_dms.lef``                    abstract: size, pins on their edges and layers,
                                     obstructions over Metal1 to TopMetal1, ``VDD`` and
                                     ``VSS`` as pins on their TopMetal1 straps, nothing
@@ -27,7 +28,8 @@ File                                Contents
 ``aloe_dms_typ.lib``,               typical and fast corners, with the scan ports'
 ``aloe_dms_fast.lib``               arcs
 ``aloe_dms_shift_*.lib``            timing models of scan shift at the same corners
-``aloe_dms.v``                      the final netlist, scan stitched, without filler
+``aloe_dms.v``                      the final netlist, scan stitched, spare cells in,
+                                    without filler
 ``aloe_dms_slow.spef`` and so on    parasitics at each corner
 ``aloe_dms_func.sdc``,              the block's constraints in each mode
 ``aloe_dms_shift.sdc``
@@ -95,7 +97,22 @@ shift      20 MHz          on both clock pins in scan shift
 
 The block's clock trees start at its pins. The Liberty models give each port's
 timing from the clock pin, so the chip's tree can balance the block against
-the fabric. Both resets are asynchronous inputs, synchronized inside. Each
+the fabric. The insertion delays from each clock pin, from the sign-off run
+of release 1.1 (commit ``4abf03d``), are the same in both modes:
+
+==================================  =====================  =====================
+Sinks                               Slow, ns               Fast, ns
+                                    min / mean / max       min / mean / max
+==================================  =====================  =====================
+``pix_clk``, 15,609 registers       2.237 / 2.322 / 2.426  0.978 / 1.019 / 1.063
+``pix_clk``, 15 SRAM ``A_CLK``      1.064 / 1.084 / 1.095  0.482 / 0.490 / 0.495
+``reg_clk``, 311 registers          0.937 / 0.945 / 0.950  0.401 / 0.406 / 0.412
+==================================  =====================  =====================
+
+The register skew is 0.189 ns at the slow corner and 0.084 ns at the fast one.
+The SRAMs are clocked ahead of the registers on purpose, which covers their
+input hold. The chip balances its tree to the mean register arrival, to which
+the port budgets below are counted. The spare flops are on no tree. Both resets are asynchronous inputs, synchronized inside. Each
 must be held low for at least 100 ns. A reset of one domain alone does what
 the interface specification says, and neither domain needs the other to be
 out of reset.
@@ -135,6 +152,59 @@ block's grid ties to ``VDD``.
 
 Figures of the release run are in the README, with the run that made them.
 
+Spare cells
+-----------
+
+The layout holds 112 clusters of spare cells for metal-only fixes, placed on
+a grid over the logic, under the north pins, at and inside every macro
+channel, at the stabilizer loop and at the register file, so that no cell is
+more than about 150 um from a full cluster. Each cluster has NAND, NOR,
+inverters, buffers, a two-input multiplexer, exclusive OR and NOR, an and-or
+and an or-and gate and one scan flop with asynchronous reset
+(``sg13g2_sdfrbp_1``). Every input is tied low by the cluster's own tie cells
+and every output is open, so a spare flop is held in reset. They are named
+``spare_<cluster>_<kind>_<n>`` and are listed in the final netlist and DEF.
+The 1,904 spare cells and 560 tie cells take 30,888 um2, 1.76% of the cell
+area, and are not counted in the block's cell figures. The set and the sites
+are given in the Aloe-DMS floorplan, section Spare cells.
+
+Fill and density
+----------------
+
+The GDS is filled on Metal1 to Metal5 and TopMetal1 by the kit's own fill
+macros, with the fill squares 0.42 um apart and 0.42 um from drawn metal
+(3 um on TopMetal1). Metal1 to Metal4 fill keeps out of the SRAM macros and
+their keep-outs, and Metal5 and TopMetal1 fill crosses them. No TopMetal2 is
+drawn or filled, and Activ and GatPoly are not filled, because the cells and
+macros alone meet their minima. The chip's own fill must keep out of the
+block's outline on every layer up to TopMetal1. TopMetal2 fill over the block
+is the chip's.
+
+The fill lives in the GDS alone and is not in the SPEF views. With every fill
+shape extracted as grounded metal, worst setup slack at the slow corner fell
+by 46 ps and hold at the fast corner did not fall, well inside the block's
+margins.
+
+The kit's density rules leave these figures open on the filled block. Every
+maximum and every Activ, GatPoly, Metal1 and Metal5 rule is met.
+
+=========  =========================  ===========  ==================================
+Layer      Rule                       Block        Reason
+=========  =========================  ===========  ==================================
+Metal2     35% global, 25% a window   26.3%,       the logic strip's routes leave few
+                                      17.9%        gaps wide enough for a fill square
+Metal3     35% global, 25% a window   29.0%,       the same
+                                      20.8%
+Metal4     35% global, 25% a window   34.3%,       the same
+                                      24.3%
+TopMetal1  25% global                 20.4%        supply straps 2.2 um wide every
+                                                   18.9 um, fill 3 um clear of them
+TopMetal2  25% global                 0%           the chip's layer
+=========  =========================  ===========  ==================================
+
+The global figures are the chip's to meet, and the block's area counts
+toward them at the figures above.
+
 Scan
 ----
 
@@ -153,7 +223,7 @@ Chain    Clock      Flops
 In scan shift, ``test_mode`` and ``scan_en`` are held high and both clock pins
 carry the shift clock. In test mode the reset pins drive the flip-flops'
 resets directly. ``make scan-sim`` shifts a pattern through every chain of the
-stitched netlist.
+final netlist. The spare flops are on no chain.
 
 SRAM views
 ----------

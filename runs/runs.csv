@@ -8,3 +8,7 @@ route_direction_scoring,2026-12-25,7a6ddad,detailed route,0.436,0.000,0.075,0,0,
 eco_macro_output_cap,2026-12-25,b07f1b4,GDS and sign-off,0.653,0.000,0.107,0,0,1849249
 signoff_direction_scoring,2026-12-25,b07f1b4,GDS and sign-off,0.653,0.000,0.107,0,0,1849249
 release_1_0,2026-12-25,7715531,GDS and sign-off,0.653,0.000,0.107,0,0,1849249
+route_spare_cells,2026-12-25,b281bea,detailed route,0.262,0.000,0.078,0,0,1864886
+signoff_spare_cells,2026-12-25,b5df840,GDS and sign-off,0.388,0.000,0.102,0,74,1864886
+density_fill_topmetal1_straps,2026-12-25,70c2b7a,global route,,,,3,,
+signoff_release_1_1,2026-12-26,4abf03d,GDS and sign-off,0.388,0.000,0.102,0,27,1864886
