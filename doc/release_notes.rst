@@ -1,6 +1,56 @@
 Aloe-DMS release notes
 ======================
 
+Version 1.1
+-----------
+
+Version 1.1 is the same design as 1.0, the RTL frozen at ``d91bfbf`` with the
+same outline, pins and macro places, made ready for a tape-out review of the
+chip: the layout carries spare cells for metal-only fixes and metal fill, the
+kit's density rules run in sign-off, and the run records give the limiting
+paths and the clock insertion delays.
+
+Release 1.1 is commit ``4abf03d``. ``make signoff`` on a clean checkout of it
+gave ``SIGNOFF OPEN`` (29 checks passed, drc open on the eight density rules
+that ``signoff/pending`` lists), and every own check passed beside it, as the
+release record in the run records gives. CI passed on a fresh clone of the
+same commit in 27 min 49 s. Later commits change documents only.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+- 112 clusters of spare cells (1,904 cells and 560 tie cells, 1.76% of the
+  cell area), put in by the placement stage and held by the floorplan check.
+  The set, sites and names are in the floorplan, section Spare cells.
+- The global placer holds the pocket below the east column to 60% cell
+  density, which keeps the vector macro's corner within its routing tracks
+  with the spares in.
+- A fill stage after the GDS, which runs the kit's own fill macros for Metal1
+  to Metal5 and TopMetal1 with the fill squares at the kit's minimum spacing,
+  and the kit's density rules in sign-off's DRC.
+- Scan shift is simulated on the final netlist, with the clock trees, hold
+  buffers and spare flops in.
+- Timing and clock records (``make records``): the limiting paths at each
+  corner and port group, the clock insertion delays and skew at registers and
+  SRAM pins in both modes, and the hold buffers by unit and cause.
+- The integration notes give the spare cells, the fill, the density figures
+  and the clock insertion delays.
+
+Figures
+~~~~~~~
+
+Setup +0.388 ns at the slow corner (1.0: +0.653 ns), hold +0.102 ns at the
+fast corner (+0.107 ns), because the placement changed round the spares. The
+README gives the full table with the run that made each figure.
+
+Open items
+~~~~~~~~~~
+
+- The kit's density rules M2.j, M3.j, M4.j, M2Fil.h, M3Fil.h, M4Fil.h, TM1.c
+  and TM2.c are not met and stand in ``signoff/pending``, so sign-off ends
+  open, not passed. Their figures and causes are in the fill record.
+- The open items of 1.0 below stand, but for the fill and the density rules.
+
 Version 1.0
 -----------
 

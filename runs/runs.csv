@@ -12,3 +12,4 @@ route_spare_cells,2026-12-25,b281bea,detailed route,0.262,0.000,0.078,0,0,186488
 signoff_spare_cells,2026-12-25,b5df840,GDS and sign-off,0.388,0.000,0.102,0,74,1864886
 density_fill_topmetal1_straps,2026-12-25,70c2b7a,global route,,,,3,,
 signoff_release_1_1,2026-12-26,4abf03d,GDS and sign-off,0.388,0.000,0.102,0,27,1864886
+release_1_1,2026-12-26,4abf03d,GDS and sign-off,0.388,0.000,0.102,0,27,1864886
