@@ -14,7 +14,8 @@ Release 1.1 is commit ``4abf03d``. ``make signoff`` on a clean checkout of it
 gave ``SIGNOFF OPEN`` (29 checks passed, drc open on the eight density rules
 that ``signoff/pending`` lists), and every own check passed beside it, as the
 release record in the run records gives. CI passed on a fresh clone of the
-same commit in 27 min 49 s. Later commits change documents only.
+same commit in 27 min 49 s. Later commits change documents and the record
+scripts only, which neither the build nor sign-off reads.
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~
