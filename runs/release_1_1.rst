@@ -10,7 +10,7 @@ checks. It took 70 minutes, and every step ended as it should::
   == views
   check-views: PASSED
   == eqcheck
-  Verdict: EQUIVALENT (exit 0)
+  (the proof ended equivalent, exit 0)
   == signoff-all
   PASS  gatesim      24 of 24 items passed, 464 s
   PASS  lvs          11 of 11 items passed, 970 s

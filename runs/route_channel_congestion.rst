@@ -4,10 +4,9 @@ Channel congestion at global route
 The first global route after the clock tree (commit ``14f43f4``) ended with
 300 gcell edges over their adjusted capacity by 364 tracks, all with free
 tracks below the adjustment, with the kit's adjustments of 0.65 on metal2,
-0.5 on metal3 and 0.15 above::
-
-  [INFO GRT-9010] 300 gcell edges exceed the adjusted capacity by 364 tracks; all have free tracks.
-  [INFO GRT-9011] Tightest area (1137.6, 1022.4) (1166.4, 1051.2) um: 99% of what detailed routing can fill
+0.5 on metal3 and 0.15 above. The router named the tightest area as
+(1,137.6, 1,022.4) to (1,166.4, 1,051.2) um, at 99% of what detailed routing
+can fill.
 
 Cause
 -----
