@@ -84,9 +84,10 @@ extracted parasitics, 5% derates and the locked uncertainties.
   register file's assertions. Each is killed by those assertions in
   `make register-checks`, which CI runs; no port test can see them
   (`tb/README.rst`).
-- The SRAM clock branch leads the registers by 1.44 to 1.49 ns at the slow
-  corner, not the planned 0.4 ns (`runs/cts_sram_branch.rst`). It covers the
-  macros' input hold with no hold buffers.
+- The SRAM clock branch leads the registers' mean arrival by 1.24 ns at the
+  slow corner in release 1.1 (1.084 against 2.322 ns, `runs/clock_trees.rst`),
+  not the planned 0.4 ns (`runs/cts_sram_branch.rst`). It covers the macros'
+  input hold with no hold buffers.
 - Eight of the kit's density rules are not met and stand in
   `signoff/pending`, so sign-off ends open: the global minima of Metal2,
   Metal3 and Metal4 (26.3, 29.0 and 34.3% of 35%) and their 800 um windows
