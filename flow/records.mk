@@ -49,7 +49,7 @@ define run_records
 endef
 
 .PHONY: records records-spef records-timing records-clocks records-holds records-slew-cost timing-paths-record \
-  clock-trees-record \
+  clock-trees-record rcx-ratios \
   check-timing-excerpts-cases
 
 records: timing-paths-record clock-trees-record
@@ -95,6 +95,11 @@ timing-paths-record: $(TIMING_SUMMARIES) $(REPAIR_COST)
 
 clock-trees-record: $(CLOCK_TABLES) $(HOLD_TABLE)
 	tclsh scripts/clock_tables.tcl $(RECORDS_DIR) $(RECORDS_DEF) $(LAYOUT_COMMIT) runs/clock_trees.rst
+
+# the kit's min and max extraction rules against its nominal, and the flow's
+# own rules against the same nominal
+rcx-ratios:
+	python3 scripts/rcx_ratios.py --kit $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx --flow $(RCX_RULES)
 
 # each bad case must stop the excerpts with an error naming it
 check-timing-excerpts-cases:
