@@ -290,7 +290,7 @@ def main():
         f"spacing up to {PITCHES} minimum pitches (width plus minimum spacing). Diagonal: the DIAGUNDER tables "
         f"over the same span from 0. Resistance: every entry of the RESOVER tables. Total is coupling plus "
         f"ground of the same entry. A range that passes sign-off's factor (1.12 and 0.88 on capacitance, "
-        f"1.00 on resistance) is marked *.", 79))
+        f"1.00 on resistance) is marked with an asterisk.", 79))
     print()
     print(table_text(["Layer", "Figure", "Entries", "Max/nom", "Max/nom range", "Min/nom", "Min/nom range"],
                      corner_rows))
