@@ -1,23 +1,39 @@
-# metal fill on the finished gds, by the kit's own fill macros run in place
+# metal fill on the finished gds: the flow's own fill of Metal2 to Metal4 and
+# TopMetal1, shaped to the free space, and the kit's own fill macro for
+# Metal1 and Metal5, run in place
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-KIT_FILL_MACROS := $(foreach step,Metal TopMetal ActGatP,$(KIT_KLAYOUT)/tech/macros/sg13g2_filler_$(step).lym)
+KIT_FILL_MACROS := $(foreach step,Metal ActGatP,$(KIT_KLAYOUT)/tech/macros/sg13g2_filler_$(step).lym)
 FILL_DIR := $(LAYOUT_DIR)/fill
 FILLING_GDS := $(FILL_DIR)/$(DESIGN)_filling.gds
+OWN_FILL_LAYERS := Metal2 Metal3 Metal4 TopMetal1
+OWN_FILL_GDS := $(foreach layer,$(OWN_FILL_LAYERS),$(FILL_DIR)/own_$(layer).gds)
+FILL_THREADS ?= 2
+RUN_OWN_FILL = klayout -b -r flow/fill_shapes.py -rd top=$(DESIGN) -rd macros='$(MACROS)' \
+  -rd settings=flow/settings.tcl -rd threads=$(FILL_THREADS)
 RUN_FILL = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -zz -e -n sg13g2 -r flow/fill.py \
   -rd top=$(DESIGN) -rd macros='$(MACROS)' -rd settings=flow/settings.tcl -rd steps=$(FILL_STEPS)
 
 # activ and gatpoly are left unfilled: the cells alone meet the kit's minima
 # (35.2% and 19.2% on release 1.0), and the only room outside the cells is the
 # die margin; add activ to the steps if a layout falls below them
-FILL_STEPS := metal,topmetal
+FILL_STEPS := metal
 
 $(LAYOUT_DIR)/fill.inputs: $(UNFILLED_GDS) FORCE
-	$(call content_stamp,$(UNFILLED_GDS) flow/fill.py flow/settings.tcl $(KIT_FILL_MACROS),$(MACROS) $(FILL_STEPS))
+	$(call content_stamp,$(UNFILLED_GDS) flow/fill.py flow/fill_shapes.py flow/settings.tcl $(KIT_FILL_MACROS),$(MACROS) $(FILL_STEPS) $(OWN_FILL_LAYERS))
 
+# the layers of the own fill run side by side, each on its own
 $(FINAL_GDS): $(LAYOUT_DIR)/fill.inputs
 	@mkdir -p $(FILL_DIR)
-	$(RUN_FILL) -rd output=$(FILLING_GDS) $(UNFILLED_GDS) > $(FILL_DIR)/fill.log 2>&1 \
-	  || { tail -30 $(FILL_DIR)/fill.log; rm -f $(FILLING_GDS); exit 1; }
+	@rm -f $(OWN_FILL_GDS)
+	@pids=; for layer in $(OWN_FILL_LAYERS); do \
+	  $(RUN_OWN_FILL) -rd gds=$(UNFILLED_GDS) -rd layer=$$layer -rd output=$(FILL_DIR)/own_$$layer.gds > $(FILL_DIR)/own_$$layer.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h 'wrote' $(FILL_DIR)/own_*.log; \
+	if [ $$failed != 0 ]; then tail -n 5 $(FILL_DIR)/own_*.log; rm -f $(OWN_FILL_GDS); exit 1; fi
+	$(RUN_FILL) -rd own='$(OWN_FILL_GDS)' -rd output=$(FILLING_GDS) $(UNFILLED_GDS) \
+	  > $(FILL_DIR)/fill.log 2>&1 || { tail -30 $(FILL_DIR)/fill.log; rm -f $(FILLING_GDS); exit 1; }
 	mv -f $(FILLING_GDS) $@
 	@grep -E '\] (fill|wrote)' $(FILL_DIR)/fill.log
 
@@ -42,12 +58,17 @@ fill-timing: $(FINAL_GDS) $(LAYOUT_DIR)/finish.odb
 	  > $(FILL_DIR)/timing/fill_timing.log 2>&1 || { tail -30 $(FILL_DIR)/timing/fill_timing.log; exit 1; }
 	@cat $(FILL_DIR)/timing/fill_timing.rpt
 
-# each bad case must make the fill stop with its own message
+# each bad case must make the fill stop with its own message; the own fill's
+# cases are run on TopMetal1, which needs no sram in the case
 check-fill-cases:
 	@mkdir -p $(FILL_DIR)
 	@for case in tests/cases/fill_*.py; do \
 	  klayout -b -r $$case -rd output=$(FILL_DIR)/case.gds > $(FILL_DIR)/case.log 2>&1 || { cat $(FILL_DIR)/case.log; exit 1; }; \
-	  if $(RUN_FILL) -rd output=$(FILL_DIR)/case_filled.gds $(FILL_DIR)/case.gds >> $(FILL_DIR)/case.log 2>&1; then \
+	  case "$$case" in \
+	    */fill_shapes_*) run="$(RUN_OWN_FILL) -rd gds=$(FILL_DIR)/case.gds -rd layer=TopMetal1" ;; \
+	    *) run="$(RUN_FILL) $(FILL_DIR)/case.gds" ;; \
+	  esac; \
+	  if eval "$$run -rd output=$(FILL_DIR)/case_filled.gds" >> $(FILL_DIR)/case.log 2>&1; then \
 	    echo "$$case: not caught"; tail -5 $(FILL_DIR)/case.log; exit 1; \
 	  elif grep -q 'RuntimeError: fill:' $(FILL_DIR)/case.log; then \
 	    echo "$$case: $$(grep -o 'fill: .*' $(FILL_DIR)/case.log | head -1)"; \

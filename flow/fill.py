@@ -6,7 +6,8 @@ import time
 import pya
 
 EDGE_SEAL = (39, 0)
-SRAM_LAYER_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23)]
+SRAM_LAYER_NOFILL = [(8, 23)]
+OWN_FILL_NOFILL = [(10, 23), (30, 23), (50, 23)]
 ACTIV_NOFILL = (1, 23)
 GATPOLY_NOFILL = (5, 23)
 TOPMETAL2_NOFILL = (134, 23)
@@ -56,7 +57,7 @@ def run_kit_macro(name):
 
 
 started = time.time()
-steps = [step for step in globals().get("steps", "metal,topmetal").split(",") if step]
+steps = [step for step in globals().get("steps", "metal").split(",") if step]
 unknown = [step for step in steps if step not in STEPS]
 if unknown:
     fail(f"unknown steps {unknown}")
@@ -76,7 +77,7 @@ if metal_spacing < 0.42:
 
 # temporary layers must start empty in the top cell, since they are cleared
 # there once the kit's macros have run
-temporary = [EDGE_SEAL, *SRAM_LAYER_NOFILL, ACTIV_NOFILL, GATPOLY_NOFILL, TOPMETAL2_NOFILL]
+temporary = [EDGE_SEAL, *SRAM_LAYER_NOFILL, *OWN_FILL_NOFILL, ACTIV_NOFILL, GATPOLY_NOFILL, TOPMETAL2_NOFILL]
 for layer in temporary + list(FILL_LAYERS.values()):
     if not shapes(layer).is_empty():
         fail(f"the unfilled top cell already has shapes on {layer[0]}/{layer[1]}")
@@ -88,11 +89,12 @@ die = top.bbox()
 log(f"die {die.to_dtype(layout.dbu)}, {original_instances} instances")
 shapes(EDGE_SEAL).insert(pya.Region(die) - pya.Region(die.enlarged(-edge, -edge)))
 
-# keep-outs: srams with their halo on Metal1 to Metal4, cell outlines on the
-# device layers, and all of TopMetal2, which belongs to the chip; Metal5 and
-# TopMetal1 are filled over the srams, whose own metal ends at Metal4 and whose
-# views leave those layers free for routing, because without that fill the
-# sram columns hold both layers under their global minima
+# keep-outs: srams with their halo on Metal1, the whole die on Metal2 to
+# Metal4, whose fill is the flow's own, cell outlines on the device layers,
+# and all of TopMetal2, which belongs to the chip; Metal5 is filled over the
+# srams, whose own metal ends at Metal4 and whose views leave it free for
+# routing, because without that fill the sram columns hold it under its
+# global minimum
 sram_keepout = pya.Region()
 cell_outlines = pya.Region()
 for instance in top.each_inst():
@@ -104,6 +106,8 @@ sram_keepout.merge()
 log(f"sram keep-outs {sram_keepout.count()}")
 for layer in SRAM_LAYER_NOFILL:
     shapes(layer).insert(sram_keepout)
+for layer in OWN_FILL_NOFILL:
+    shapes(layer).insert(die)
 shapes(TOPMETAL2_NOFILL).insert(die)
 if "activ" in steps:
     device_keepout = (cell_outlines + sram_keepout).merged()
@@ -133,6 +137,24 @@ layout.delete_cells(list(fill_cells))
 layout.end_changes()
 if top.child_instances() != original_instances:
     fail(f"{top.child_instances()} instances in the top cell after fill, {original_instances} before")
+
+# the flow's own fill of Metal2 to Metal4 and TopMetal1, drawn beforehand
+# from the unfilled gds, lands on layers that the kit's macros left empty
+for path in globals().get("own", "").split():
+    own_layout = pya.Layout()
+    own_layout.read(path)
+    own_top = own_layout.cell(top.name)
+    if own_top is None or own_layout.dbu != layout.dbu:
+        fail(f"{path} has no cell {top.name} at the design's database unit")
+    for index in own_layout.layer_indexes():
+        info = own_layout.get_info(index)
+        if (info.layer, info.datatype) not in FILL_LAYERS.values():
+            fail(f"{path} draws on {info.layer}/{info.datatype}, which is no fill layer")
+        target = shapes((info.layer, info.datatype))
+        if not target.is_empty():
+            fail(f"{path} fills {info.layer}/{info.datatype}, which the kit's macros filled too")
+        target.insert(own_top.shapes(index))
+    log(f"merged {path}")
 
 counts = {name: shapes(layer).size() for name, layer in FILL_LAYERS.items()}
 if counts["TopMetal2"]:

@@ -157,8 +157,33 @@ set antenna_margin 10
 
 # finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# spacing between the metal fill squares, the kit's minimum
+
+# metal fill, with the figures of the kit's sign-off deck (its main and extra
+# rules), which differ from the kit's rule table on several of them
+set fill_grid 0.005
+set fill_edge 3.0
+# Metal1 to Metal5: MnFil.a1, MnFil.a2, MnFil.b, MnFil.c and MnFil.d
+set fill_metal_width 1.0
+set fill_metal_length 5.0
 set fill_metal_spacing 0.42
+set fill_metal_clearance 0.42
+set fill_metal_trans 1.0
+set fill_metal_passes {5.0 3.5 2.5 1.5 1.0}
+set fill_metal_phases 4
+# TopMetal1: TM1Fil.a, TM1Fil.a1, TM1Fil.b, TM1Fil.c and TM1Fil.d; the fill
+# keeps 3.05 um from TopMetal1, as the kit's own macro does, because 3.0
+# exactly is reported by the deck
+set fill_top_width 5.0
+set fill_top_length 10.0
+set fill_top_spacing 3.0
+set fill_top_clearance 3.05
+set fill_top_trans 4.9
+set fill_top_passes {10.0 7.5 5.0}
+set fill_top_phases 2
+# MnFil.k allows 75% in any 800 um window and Mn.k 60% over the die, so no
+# 50 um tile takes fill beyond 55%
+set fill_density_cap 0.55
+set fill_cap_tile 50.0
 
 # timing eco on the finished layout
 set eco_setup_margin 0.0
