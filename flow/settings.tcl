@@ -184,6 +184,19 @@ set fill_top_phases 2
 # 50 um tile takes fill beyond 55%
 set fill_density_cap 0.55
 set fill_cap_tile 50.0
+# the own fill keeps clear of the nets that carry the launch clock and data
+# of setup paths under this slack at the slow corner. Capture clock paths are
+# not listed, because fill that delays them adds to the setup slack. In the
+# flow's extraction rules, metal 1.68 um from a Metal2 to Metal4 wire adds at
+# most 11% of what it adds at 0.42 um (2.52 um, the rules' last distance,
+# taken as none), TopMetal1 couples to nothing beyond 8.2 um, and of the
+# layers above and below only metal right over or under a wire counts. The
+# margin over a wire must be at least half the fill spacing.
+set fill_critical_slack 0.45
+set fill_metal_critical_space 1.68
+set fill_metal_critical_margin 0.5
+set fill_top_critical_space 8.2
+set fill_top_critical_margin 1.5
 
 # timing eco on the finished layout
 set eco_setup_margin 0.0
