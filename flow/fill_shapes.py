@@ -17,6 +17,7 @@ LAYERS = {
     "TopMetal1": ((126, 0), (126, 22), "vertical", "top"),
 }
 TRANS = (26, 0)
+STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
 def log(text):
@@ -113,6 +114,10 @@ def check(fill, drawn, trans):
         problems.append(f"pieces closer than {clearance * layout.dbu:g} um to drawn metal")
     if not trans.is_empty() and not trans.separation_check(merged, trans_space).is_empty():
         problems.append(f"pieces closer than {trans_space * layout.dbu:g} um to TRANS")
+    if not critical_same.is_empty() and not critical_same.separation_check(merged, critical_space).is_empty():
+        problems.append(f"pieces closer than {critical_space * layout.dbu:g} um to critical wires")
+    if not (merged & critical_near.sized(critical_margin)).is_empty():
+        problems.append("pieces over or under critical wires")
     if not merged.grid_check(grid, grid).is_empty():
         problems.append(f"pieces off the {grid * layout.dbu:g} um grid")
     if problems:
@@ -170,6 +175,35 @@ if kind == "metal":
     if keepout.is_empty():
         fail("no sram instances in the top cell")
     free -= keepout
+
+# critical wires: the fill keeps farther from those on its own layer and off
+# those on the layers just above and below
+critical_same = db.Region()
+critical_near = db.Region()
+critical_space = critical_margin = 0
+if globals().get("critical"):
+    critical_space = dbu(setting(f"fill_{kind}_critical_space"))
+    critical_margin = dbu(setting(f"fill_{kind}_critical_margin"))
+    # a strip kept clear over a thin wire must be as wide as the fill
+    # spacing, or the pieces on either side of it come too close
+    if 2 * critical_margin < spacing:
+        fail(f"critical wire margin {critical_margin * layout.dbu:g} um is under half the fill spacing")
+    position = STACK.index(layer_name)
+    neighbours = {STACK[position - 1], STACK[position + 1]}
+    with open(critical) as handle:
+        header = handle.readline().split()
+        if len(header) != 2 or header[0] != "dbu" or abs(float(header[1]) - layout.dbu) > 1e-9:
+            fail(f"{critical} is not in database units of {layout.dbu} um")
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 5 or fields[0] not in STACK:
+                fail(f"{critical}: bad wire {line.strip()!r}")
+            if fields[0] == layer_name:
+                critical_same.insert(db.Box(*map(int, fields[1:])))
+            elif fields[0] in neighbours:
+                critical_near.insert(db.Box(*map(int, fields[1:])))
+    free -= critical_same.sized(critical_space) + critical_near.sized(critical_margin)
+    log(f"{layer_name}: {critical_same.count()} critical wires on the layer, {critical_near.count()} above or below")
 free.merge()
 log(f"{layer_name}: {drawn.count()} drawn shapes, {existing.count()} fill shapes, free {free.area() * layout.dbu ** 2:.0f} um2")
 
