@@ -7,6 +7,7 @@ FILL_DIR := $(LAYOUT_DIR)/fill
 FILLING_GDS := $(FILL_DIR)/$(DESIGN)_filling.gds
 OWN_FILL_LAYERS := Metal2 Metal3 Metal4 TopMetal1
 OWN_FILL_GDS := $(foreach layer,$(OWN_FILL_LAYERS),$(FILL_DIR)/own_$(layer).gds)
+CRITICAL_WIRES := $(FILL_DIR)/critical_wires.txt
 FILL_THREADS ?= 2
 RUN_OWN_FILL = klayout -b -r flow/fill_shapes.py -rd top=$(DESIGN) -rd macros='$(MACROS)' \
   -rd settings=flow/settings.tcl -rd threads=$(FILL_THREADS)
@@ -18,15 +19,28 @@ RUN_FILL = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -zz -e -n sg13g2 -
 # die margin; add activ to the steps if a layout falls below them
 FILL_STEPS := metal
 
-$(LAYOUT_DIR)/fill.inputs: $(UNFILLED_GDS) FORCE
-	$(call content_stamp,$(UNFILLED_GDS) flow/fill.py flow/fill_shapes.py flow/settings.tcl $(KIT_FILL_MACROS),$(MACROS) $(FILL_STEPS) $(OWN_FILL_LAYERS))
+# wires of the nets near the worst setup slack, which the own fill keeps clear of
+$(FILL_DIR)/critical.inputs: $(LAYOUT_DIR)/finish.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/finish.odb flow/critical_nets.tcl flow/settings.tcl $(SDC_FUNC) \
+	  $(PLATFORM_VIEWS) $(PLATFORM_TIMING) $(RCX_RULES),)
+
+$(CRITICAL_WIRES): $(FILL_DIR)/critical.inputs
+	$(LAYOUT_ENV) FILL_DIR=$(FILL_DIR) $(OPENROAD_EXE) -no_init -no_splash -threads $(STAGE_THREADS) \
+	  -exit flow/critical_nets.tcl > $(FILL_DIR)/critical_nets.log 2>&1 \
+	  || { tail -30 $(FILL_DIR)/critical_nets.log; rm -f $@; exit 1; }
+	@tail -1 $(FILL_DIR)/critical_nets.log
+
+$(LAYOUT_DIR)/fill.inputs: $(UNFILLED_GDS) $(CRITICAL_WIRES) FORCE
+	$(call content_stamp,$(UNFILLED_GDS) $(CRITICAL_WIRES) flow/fill.py flow/fill_shapes.py flow/settings.tcl \
+	  $(KIT_FILL_MACROS),$(MACROS) $(FILL_STEPS) $(OWN_FILL_LAYERS))
 
 # the layers of the own fill run side by side, each on its own
 $(FINAL_GDS): $(LAYOUT_DIR)/fill.inputs
 	@mkdir -p $(FILL_DIR)
 	@rm -f $(OWN_FILL_GDS)
 	@pids=; for layer in $(OWN_FILL_LAYERS); do \
-	  $(RUN_OWN_FILL) -rd gds=$(UNFILLED_GDS) -rd layer=$$layer -rd output=$(FILL_DIR)/own_$$layer.gds > $(FILL_DIR)/own_$$layer.log 2>&1 & \
+	  $(RUN_OWN_FILL) -rd gds=$(UNFILLED_GDS) -rd critical=$(CRITICAL_WIRES) -rd layer=$$layer \
+	    -rd output=$(FILL_DIR)/own_$$layer.gds > $(FILL_DIR)/own_$$layer.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
