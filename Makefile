@@ -136,7 +136,7 @@ check-generated:
 LAYOUT_TEST_TARGET ?= views
 SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
 TEST_STEPS := check-generated signoff-bench register-checks signoff-mutants synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros \
-  check-tm2 scan-sim xcheck signoff-layout
+  check-tm2 check-fill-cases scan-sim xcheck signoff-layout
 # the metal fill and the kit's decks are left to make signoff, so the views and
 # the TopMetal2 check here take the unfilled gds, which the fill never changes
 # on TopMetal2
@@ -156,7 +156,7 @@ signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout
 
 # the whole sign-off run and the project's own checks beside it, on a full rebuild
-SIGNOFF_STEPS := synth views eqcheck signoff-all check-floorplan check-macros check-tm2 scan-sim xcheck
+SIGNOFF_STEPS := synth views eqcheck signoff-all check-floorplan check-macros check-tm2 check-fill-cases scan-sim xcheck
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 

@@ -73,13 +73,16 @@ fill-timing: $(FINAL_GDS) $(LAYOUT_DIR)/finish.odb
 	@cat $(FILL_DIR)/timing/fill_timing.rpt
 
 # each bad case must make the fill stop with its own message; the own fill's
-# cases are run on TopMetal1, which needs no sram in the case
+# cases are run on TopMetal1, which needs no sram in the case, with the
+# critical wires that a case writes beside its gds
 check-fill-cases:
 	@mkdir -p $(FILL_DIR)
 	@for case in tests/cases/fill_*.py; do \
+	  rm -f $(FILL_DIR)/case.gds.critical; \
 	  klayout -b -r $$case -rd output=$(FILL_DIR)/case.gds > $(FILL_DIR)/case.log 2>&1 || { cat $(FILL_DIR)/case.log; exit 1; }; \
+	  critical=; [ -f $(FILL_DIR)/case.gds.critical ] && critical="-rd critical=$(FILL_DIR)/case.gds.critical"; \
 	  case "$$case" in \
-	    */fill_shapes_*) run="$(RUN_OWN_FILL) -rd gds=$(FILL_DIR)/case.gds -rd layer=TopMetal1" ;; \
+	    */fill_shapes_*) run="$(RUN_OWN_FILL) -rd gds=$(FILL_DIR)/case.gds -rd layer=TopMetal1 $$critical" ;; \
 	    *) run="$(RUN_FILL) $(FILL_DIR)/case.gds" ;; \
 	  esac; \
 	  if eval "$$run -rd output=$(FILL_DIR)/case_filled.gds" >> $(FILL_DIR)/case.log 2>&1; then \
