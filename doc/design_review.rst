@@ -340,3 +340,62 @@ RTL were changed.
        frame. Ties keep the lowest ``k``, in the specification and the model.
      - model check (a) as stated; edge rows and columns bit-exact in every
        testbench run
+
+Review of the density closure plan
+----------------------------------
+
+The plan to meet the kit's density rules inside the block (release 1.2) was
+reviewed against the kit's fill macros, its DRC decks and its rule table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A fill strip 1 um wide and 20 um long along a track breaks MnFil.a2,
+       which flags any fill shape whose longer side is over 5 um (10 um on
+       TopMetal1, TM1Fil.a1) after touching shapes are merged.
+     - high
+     - Fill pieces from 1 x 1 to 5 x 5 um (5 x 5 to 10 x 10 um on
+       TopMetal1), never touching. The fill step checks its own pieces and
+       stops on any that break these bounds.
+     - sign-off's DRC on the filled GDS of release 1.2; ``make
+       check-fill-cases``
+   * - F2
+     - The kit's rule table gives 0.6 um between fill shapes and a smallest
+       fill of 2.0 um, where the deck that sign-off runs checks 0.42 um
+       (MnFil.b) and 1.0 um (MnFil.a1), besides MnFil.d, TM1Fil.a, .b, .d
+       and the off-grid rules.
+     - medium
+     - Every fill figure is taken from the deck and named by its rule in the
+       flow's settings.
+     - the rule table of the fill record; sign-off's DRC
+   * - F3
+     - Squares of 5 um at 0.42 um spacing cover about 85% of open area, past
+       MnFil.k (75% in a window), Mn.k (60% over the die) or TM1.d (70%).
+     - high
+     - No 50 um tile takes fill past 55% of its area.
+     - the density record of release 1.2; sign-off's DRC
+   * - F4
+     - TopMetal1 carries signal routes as well as the straps, and a gap with
+       a route in it can leave less than the 5 um smallest fill, so doubling
+       each present fill shape would give only about 24.4%.
+     - medium
+     - The clear gaps were measured first, and the estimate met 25% with the
+       straps as they are, so the strap plan is unchanged.
+     - the free-space table of the fill record; TM1.c in sign-off's DRC
+   * - F5
+     - The kit's minimum and maximum OpenRCX rules are not corners of the
+       flow's extraction. Their nominal gives several times the flow's
+       coupling on some layers, so a fast view from the minimum file would be
+       slower than the nominal one.
+     - medium
+     - Only their max/nom and min/nom ratios are used, as a check of
+       sign-off's 1.12 and 0.88 capacitance factors, and the README says what
+       was compared.
+     - ``make rcx-ratios`` and the extraction-corner record

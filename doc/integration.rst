@@ -171,39 +171,42 @@ are given in the Aloe-DMS floorplan, section Spare cells.
 Fill and density
 ----------------
 
-The GDS is filled on Metal1 to Metal5 and TopMetal1 by the kit's own fill
-macros, with the fill squares 0.42 um apart and 0.42 um from drawn metal
-(3 um on TopMetal1). Metal1 to Metal4 fill keeps out of the SRAM macros and
-their keep-outs, and Metal5 and TopMetal1 fill crosses them. No TopMetal2 is
-drawn or filled, and Activ and GatPoly are not filled, because the cells and
-macros alone meet their minima. The chip's own fill must keep out of the
-block's outline on every layer up to TopMetal1. TopMetal2 fill over the block
-is the chip's.
+The GDS is filled on Metal1 to Metal5 and TopMetal1. Metal2, Metal3, Metal4
+and TopMetal1 take the block's own fill: rectangles from 1 x 1 to 5 x 5 um
+(5 x 5 to 10 x 10 um on TopMetal1), each sized to its gap, 0.42 um from each
+other and from drawn metal (3.0 and 3.05 um on TopMetal1). Metal1 and Metal5
+take the kit's own fill squares, 0.42 um apart. Metal1 to Metal4 fill keeps
+out of the SRAM macros and their keep-outs, and Metal5 and TopMetal1 fill
+crosses them. No TopMetal2 is drawn or filled, and Activ and GatPoly are not
+filled, because the cells and macros alone meet their minima. The chip's own
+fill must keep out of the block's outline on every layer up to TopMetal1.
+TopMetal2 fill over the block is the chip's.
 
-The fill lives in the GDS alone and is not in the SPEF views. With every fill
-shape extracted as grounded metal, worst setup slack at the slow corner fell
-by 46 ps and hold at the fast corner did not fall, well inside the block's
-margins.
+The filled block meets every density rule of the kit on its own but TM2.c.
+Every 800 um window of Metal1 to Metal5 is at 30.2% or more, and the block's
+global figures are:
 
-The kit's density rules leave these figures open on the filled block. Every
-maximum and every Activ, GatPoly, Metal1 and Metal5 rule is met.
+=========  ========  ==============  =============
+Layer      Block     Worst window    Kit's limits
+=========  ========  ==============  =============
+Metal1     36.5%     35.5%           35 to 60%
+Metal2     37.5%     31.6%           35 to 60%
+Metal3     39.0%     32.1%           35 to 60%
+Metal4     43.6%     34.0%           35 to 60%
+Metal5     41.6%     30.2%           35 to 60%
+TopMetal1  40.8%     34.8%           25 to 70%
+TopMetal2  0%        0%              25 to 70%
+=========  ========  ==============  =============
 
-=========  =========================  ===========  ==================================
-Layer      Rule                       Block        Reason
-=========  =========================  ===========  ==================================
-Metal2     35% global, 25% a window   26.3%,       the logic strip's routes leave few
-                                      17.9%        gaps wide enough for a fill square
-Metal3     35% global, 25% a window   29.0%,       the same
-                                      20.8%
-Metal4     35% global, 25% a window   34.3%,       the same
-                                      24.3%
-TopMetal1  25% global                 20.4%        supply straps 2.2 um wide every
-                                                   18.9 um, fill 3 um clear of them
-TopMetal2  25% global                 0%           the chip's layer
-=========  =========================  ===========  ==================================
+TopMetal2 belongs to the chip's grid and fill, so its global figure is the
+chip's to meet, and the block's area counts toward it at 0%.
 
-The global figures are the chip's to meet, and the block's area counts
-toward them at the figures above.
+The own fill keeps 1.68 um from the wires of the nets on the block's most
+critical setup paths (8.2 um on TopMetal1) and off the area over and under
+them. The fill lives in the GDS alone and is not in the SPEF views. With every
+fill shape extracted as grounded metal, the worst setup slack at the slow
+corner fell by 16 ps, and hold at the fast corner did not fall. The block's
+setup slack at sign-off (+0.388 ns) covers it.
 
 Scan
 ----

@@ -15,10 +15,8 @@ Sign-off's corners
 ------------------
 
 Sign-off times the slow corner with maximum RC and the fast corner with
-minimum RC. Its timing help (corners, parasitics) reads::
-
-  - corners, parasitics: slow with max RC, fast with min RC, typical; every loaded net annotated. sky130 takes the *.calibre
-    rules and IHP its flow's (both about 11% from nominal); ASAP7 has one set.
+minimum RC. Its timing help (corners, parasitics) says that for this kit both
+come from the flow's own rules, about 11% from nominal.
 
 The sign-off configuration of the block sets no corner of its own, so these
 are sign-off's defaults for the kit. The run in ``build/signoff/aloe_dms``
