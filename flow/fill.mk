@@ -93,3 +93,11 @@ check-fill-cases:
 	    echo "$$case: stopped for another reason"; tail -5 $(FILL_DIR)/case.log; exit 1; \
 	  fi; \
 	done
+
+# metal2 wires and fill in 20 x 20 um of the worst metal2 window of release 1.1
+FILL_DETAIL_PICTURE := doc/images/fill_metal2_release12.png
+.PHONY: fill-picture
+fill-picture: $(FINAL_GDS)
+	klayout -b -r scripts/fill_picture.py -rd gds=$(FINAL_GDS) -rd box=700,700,720,720 -rd layers=Metal2 \
+	  -rd size=700 -rd output=$(FILL_DETAIL_PICTURE)
+	@ls -l $(FILL_DETAIL_PICTURE)
