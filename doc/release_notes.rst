@@ -1,6 +1,57 @@
 Aloe-DMS release notes
 ======================
 
+Version 1.2
+-----------
+
+Version 1.2 is the same design and layout as 1.1, the RTL frozen at
+``d91bfbf`` with the same outline, pins, macro places and spare cells, and the
+same routed database. It changes the metal fill so that the block meets the
+kit's density rules inside its own outline, with TopMetal2 left to the chip.
+
+Release 1.2 is commit ``9cb7a30``. ``make signoff`` on a clean checkout of it
+gave ``SIGNOFF OPEN`` with TM2.c as the only failing rule, which
+``signoff/pending`` lists, and every own check passed beside it, as the
+release record in the run records gives. CI passed on a fresh clone.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+- Metal2, Metal3, Metal4 and TopMetal1 take the flow's own fill: rectangles
+  from 1 x 1 to 5 x 5 um (5 x 5 to 10 x 10 um on TopMetal1), each sized to the
+  free stretch it stands in, with every figure taken from the kit's sign-off
+  deck and named by rule in the flow's settings, and a 55% cap in every 50 um
+  tile. The kit's macro still fills Metal1 and Metal5. The kit's TopMetal
+  macro is no longer run.
+- The own fill keeps clear of the wires of the nets on the block's most
+  critical setup paths, which a timing run of the finished database lists
+  before the fill. Its cost in setup slack, measured with the fill grounded,
+  fell from 128 to 16 ps.
+- The density rules M2.j, M3.j, M4.j, M2Fil.h, M3Fil.h, M4Fil.h and TM1.c are
+  met and left ``signoff/pending``.
+- New records: the free space by width band and what each fill covers, the
+  TopMetal1 estimate, the fill's timing cost by layer, and the kit's minimum
+  and maximum extraction rules against sign-off's corner factors
+  (``make rcx-ratios``).
+- The fill's bad cases (``make check-fill-cases``) run in CI and in
+  ``make signoff``.
+
+Figures
+~~~~~~~
+
+Timing, power and IR are those of 1.1, because the routed database is the
+same (the final DEF is byte for byte that of 1.1). Density over the die:
+Metal2 37.5%, Metal3 39.0%, Metal4 43.6%, TopMetal1 40.8%, with the worst
+800 um windows of Metal2 to Metal4 at 31.6, 32.1 and 34.0%.
+
+Open items
+~~~~~~~~~~
+
+- TM2.c (TopMetal2, 0% of 25%) stands in ``signoff/pending``, because the
+  block draws no TopMetal2, which belongs to the chip's grid and fill. Sign-off
+  therefore ends open, not passed.
+- The open items of 1.1 stand, but for the density rules.
+
 Version 1.1
 -----------
 

@@ -156,7 +156,8 @@ merged), MnFil.b, MnFil.c, MnFil.d and the grid, and stops on any failure.
 and a layout with no TopMetal1).
 
 On the release 1.1 layout the step drew these pieces, on two threads each,
-side by side, with the kit's macro for Metal1 and Metal5 after them:
+side by side, with the kit's macro for Metal1 and Metal5 after them. The
+release 1.2 run drew the same counts:
 
 ==========  ==========  ============  ==========
 Layer       Pieces      Area (um2)    Time (s)
@@ -189,8 +190,10 @@ Density
 
 ``make density-report`` steps 800 x 800 um windows by 400 um as the kit's
 density deck does, with the extra row and column that end on the top and
-right edges. These figures are from the release 1.1 layout with the fill of
-commit ``5449f25``, the fill of release 1.2. Figures outside the kit's limits are marked with an
+right edges. These figures are from the GDS of the release 1.2 run (a clean
+checkout of commit ``9cb7a30``, whose routed database is that of release
+1.1), and the fill of commit ``5449f25`` on the release 1.1 layout gave the
+same figures. Figures outside the kit's limits are marked with an
 asterisk.
 
 =========  ==============  ========  ==========  ========  ==========  ==========  ==============

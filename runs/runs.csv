@@ -13,3 +13,6 @@ signoff_spare_cells,2026-12-25,b5df840,GDS and sign-off,0.388,0.000,0.102,0,74,1
 density_fill_topmetal1_straps,2026-12-25,70c2b7a,global route,,,,3,,
 signoff_release_1_1,2026-12-26,4abf03d,GDS and sign-off,0.388,0.000,0.102,0,27,1864886
 release_1_1,2026-12-26,4abf03d,GDS and sign-off,0.388,0.000,0.102,0,27,1864886
+density_fill_own,2026-12-26,c6a39ec,fill and DRC,,,,,1,
+density_fill_critical_wires,2026-12-26,5449f25,fill,,,,,,
+release_1_2,2026-12-26,9cb7a30,GDS and sign-off,0.388,0.000,0.102,0,1,1864886
