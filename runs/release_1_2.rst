@@ -70,7 +70,8 @@ fill records added) ran the CI test (``bash .ci/run`` with an empty ``HOME``)
 beside this run, and every step passed in 34 min 28 s. With the release run
 beside it the machine was loaded to about 13 threads of 15. CI builds the
 views from the unfilled GDS and leaves the fill and the kit's decks to
-``make signoff``.
+``make signoff``. On commit ``aea9d13``, which adds the release records, a
+fresh clone passed the CI test in 28 min 31 s with nothing else running.
 
 Not checked: the insides of the SRAM macros (black boxes to DRC and LVS),
 gate-level simulation with delays, the fill in the extracted parasitics (its

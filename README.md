@@ -181,9 +181,9 @@ sign-off and must be installed; only its `SIGNOFF PASS` counts as signed off.
 | `make signoff` | a full rebuild, the whole sign-off run and the project's own checks |
 
 CI runs `make test` (`.ci/run`, which installs the packages that the scripts
-use). On a fresh clone of commit `9877ec8` (the build of release 1.2) with an
-empty `HOME` it passed in 34 min 28 s, with the release run loading the
-machine beside it. Of sign-off it runs the lock, design, bench, coverage,
+use). On a fresh clone of commit `aea9d13` (the build of release 1.2 with its
+records) with an empty `HOME` it passed in 28 min 31 s on an idle machine,
+and in 34 min 28 s on commit `9877ec8` with the release run beside it. Of sign-off it runs the lock, design, bench, coverage,
 mutant and layout checks (placement, macros, grid, routing, slack), and it
 leaves to `make signoff` the metal fill and sign-off's other checks: the kit's
 DRC, LVS and density decks, gate-level simulation, the logic and crossing
