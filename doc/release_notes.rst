@@ -12,7 +12,10 @@ kit's density rules inside its own outline, with TopMetal2 left to the chip.
 Release 1.2 is commit ``9cb7a30``. ``make signoff`` on a clean checkout of it
 gave ``SIGNOFF OPEN`` with TM2.c as the only failing rule, which
 ``signoff/pending`` lists, and every own check passed beside it, as the
-release record in the run records gives. CI passed on a fresh clone.
+release record in the run records gives. CI passed on a fresh clone of the
+same build in 28 min 31 s. Later commits change documents, pictures and the
+tools' step table, and add the ``fill-picture`` target, which the build does
+not run.
 
 Changes from 1.1
 ~~~~~~~~~~~~~~~~
