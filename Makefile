@@ -1,7 +1,15 @@
 DESIGN := aloe_dms
-BUILD := build
 THREADS := 8
-PIX_PERIOD := 7.936
+
+# the speed grade, one sign-off level each, with its own design description and
+# build folder: aloe_dms (126 MHz) or aloe_dms_151mhz (151.2 MHz)
+GRADES := aloe_dms aloe_dms_151mhz
+GRADE ?= aloe_dms
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+DESIGN_JSON := $(if $(filter aloe_dms,$(GRADE)),design.json,designs/$(GRADE).json)
+BUILD := $(if $(filter aloe_dms,$(GRADE)),build,build/$(GRADE))
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -11,9 +19,13 @@ TOP_PARAMETERS := $(if $(DIRECTIONS),DIRECTIONS=$(DIRECTIONS))
 
 SDC_FUNC := flow/constraints/aloe_dms_func.sdc
 SDC_SHIFT := flow/constraints/aloe_dms_shift.sdc
-SIGNOFF_CONFIG := signoff/aloe_dms.toml
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 
-design_json = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+design_json = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($(1))')
+
+# the pixel clock's period, given once in the grade's design description, and
+# read by both modes' constraints from the environment
+export PIX_PERIOD := $(call design_json,[c["period_ns"] for c in design["clocks"] if c["port"] == "pix_clk"][0])
 RTL_FILES := $(wildcard $(call design_json," ".join(design["files"])))
 BENCH_TOP := $(call design_json,design["bench"]["top"])
 BENCH_FILES := $(call design_json," ".join(design["bench"]["files"]))
@@ -51,7 +63,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(TOP_PARAMETERS))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(TOP_PARAMETERS) pix_period=$(PIX_PERIOD))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
@@ -92,12 +104,12 @@ $(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_DIR)/inputs.sha256 $(EQUIVALENCE_NETLIS
 	$(call run_equivalence,$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_HINTS))
 	touch $@
 
-# testbench in the simulator, one run for each entry of design.json
+# testbench in the simulator, one run for each entry of the design description
 BENCH_DIR := $(BUILD)/bench
 BENCH_RUNS := $(BENCH_DIR)/runs.txt
 bench:
 	@mkdir -p $(BENCH_DIR)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_RUNS)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_RUNS)
 	$(run_bench)
 
 # the register file's own assertions, bound to it, on the runs that reset and write
@@ -128,9 +140,11 @@ define run_steps
 	echo "all steps passed"
 endef
 
-# the direction tables in the rtl and the documents against their generator
+# the direction tables in the rtl and the documents, and each grade's design
+# description, against their generators
 check-generated:
 	python3 scripts/direction_terms.py --check
+	python3 scripts/grade_design.py --check
 
 # continuous integration
 LAYOUT_TEST_TARGET ?= views

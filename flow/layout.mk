@@ -38,7 +38,7 @@ finish: $(LAYOUT_DIR)/finish.odb
 # outline, macros, keep-outs, pins and the scan swap
 $(LAYOUT_DIR)/floorplan.inputs: FORCE
 	$(call content_stamp,$(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order \
-	  flow/scan.tcl $(PLATFORM_VIEWS) $(PLATFORM_TIMING),$(NETLIST))
+	  flow/scan.tcl $(PLATFORM_VIEWS) $(PLATFORM_TIMING),$(NETLIST) pix_period=$(PIX_PERIOD))
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
 	$(call run_stage,floorplan)

@@ -17,10 +17,12 @@ lef = ["build/platform/lef/sg13g2_tech.lef", "build/platform/lef/sg13g2_stdcell.
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/aloe_dms_func.sdc"]
+vars = { PIX_PERIOD = "7.936" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/aloe_dms_shift.sdc"]
+vars = { PIX_PERIOD = "7.936" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -1,4 +1,10 @@
-set pix_period 7.936
+# the pixel clock's period is the speed grade's, given once in its design
+# description and passed here as PIX_PERIOD: 7.936 ns at 126 MHz, 6.613 ns at
+# 151.2 MHz
+if {![info exists ::env(PIX_PERIOD)]} {
+  error "PIX_PERIOD is not set: the speed grade gives the pixel clock's period"
+}
+set pix_period $::env(PIX_PERIOD)
 set reg_period 20.0
 
 # clocks

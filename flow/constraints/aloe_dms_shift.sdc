@@ -45,8 +45,12 @@ set_input_delay {*}$reg -max $port_delay $reg_in
 set_output_delay {*}$reg -min 0.0 $reg_out
 set_output_delay {*}$reg -max $port_delay $reg_out
 
-# crossings between the clocks, bounded by the functional pixel period
-set crossing_bound 7.936
+# crossings between the clocks, bounded by the speed grade's functional pixel
+# period, given as PIX_PERIOD
+if {![info exists ::env(PIX_PERIOD)]} {
+  error "PIX_PERIOD is not set: the speed grade gives the functional pixel period"
+}
+set crossing_bound $::env(PIX_PERIOD)
 set into_pix [get_cells {u_registers.u_settings_request_sync.stage1* u_registers.u_status_request_sync.stage1* u_registers.pix_settings*}]
 set into_reg [get_cells {u_registers.u_settings_ack_sync.stage1* u_registers.u_status_ready_sync.stage1* u_registers.status_copy*}]
 # toggles into two-stage synchronizers, and held words that stay still until a synchronized toggle loads them, need only a bound on their skew
