@@ -9,7 +9,7 @@ ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))
 endif
 DESIGN_JSON := $(if $(filter aloe_dms,$(GRADE)),design.json,designs/$(GRADE).json)
-BUILD := $(if $(filter aloe_dms,$(GRADE)),build,build/$(GRADE))
+BUILD ?= $(if $(filter aloe_dms,$(GRADE)),build,build/$(GRADE))
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -149,7 +149,7 @@ check-generated:
 # continuous integration
 LAYOUT_TEST_TARGET ?= views
 SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
-TEST_STEPS := check-generated signoff-bench register-checks signoff-mutants synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-macros \
+TEST_STEPS := check-generated signoff-bench register-checks signoff-mutants synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-floorplan-cases check-macros \
   check-tm2 check-fill-cases scan-sim xcheck signoff-layout
 # the metal fill and the kit's decks are left to make signoff, so the views and
 # the TopMetal2 check here take the unfilled gds, which the fill never changes

@@ -118,6 +118,7 @@ read_constraints
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+write_db $layout_dir/cts_tree.odb
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -36,7 +36,7 @@ eco: $(LAYOUT_DIR)/eco.odb
 finish: $(LAYOUT_DIR)/finish.odb
 
 # outline, macros, keep-outs, pins and the scan swap
-$(LAYOUT_DIR)/floorplan.inputs: FORCE
+$(LAYOUT_DIR)/floorplan.inputs: $(NETLIST) FORCE
 	$(call content_stamp,$(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order \
 	  flow/scan.tcl $(PLATFORM_VIEWS) $(PLATFORM_TIMING),$(NETLIST) pix_period=$(PIX_PERIOD))
 
@@ -139,12 +139,32 @@ spare-picture: $(FINAL_DEF) $(FINAL_GDS)
 	  -r flow/layout_picture.py
 	@ls -l $(SPARE_PICTURE) $(FILL_PICTURE)
 
+# setup and hold by class of path on one stage's database, in each mode:
+# stage paths by unit, sram reads and inputs, the stabilizer loop, port groups
+# and crossings, with the sram clock's lead once the tree stands
+CLASS_DB ?= cts.odb
+.PHONY: timing-classes
+timing-classes:
+	@for mode in func shift; do \
+	  $(LAYOUT_ENV) CLASS_DB=$(CLASS_DB) CLASS_MODE=$$mode CLASS_OUT=$(LAYOUT_DIR)/classes_$(basename $(CLASS_DB))_$$mode.txt \
+	    $(OPENROAD_EXE) -no_init -no_splash -threads $(STAGE_THREADS) -exit scripts/timing_classes.tcl \
+	    > $(LAYOUT_DIR)/classes_$$mode.log 2>&1 || { tail -20 $(LAYOUT_DIR)/classes_$$mode.log; exit 1; }; \
+	  cat $(LAYOUT_DIR)/classes_$(basename $(CLASS_DB))_$$mode.txt; \
+	done
+
 # the placed design against the floorplan and scan targets
 CHECK_FLOORPLAN = $(LAYOUT_ENV) $(OPENROAD_EXE) -no_init -no_splash -threads $(STAGE_THREADS) -exit \
   scripts/check_floorplan.tcl
 
+# every grade's abstract must equal the 126 MHz grade's, so that the chip can
+# take either; that grade's views are built first
+REFERENCE_LEF := build/layout/views/aloe_dms.lef
+
 check-floorplan:
 	$(CHECK_FLOORPLAN)
+ifneq ($(GRADE),aloe_dms)
+	python3 scripts/compare_lef.py $(REFERENCE_LEF) $(VIEWS_DIR)/$(DESIGN).lef
+endif
 
 # each bad case must make the check fail
 check-floorplan-cases:
@@ -156,6 +176,14 @@ check-floorplan-cases:
 	    echo "$$case: not caught"; tail -5 $(LAYOUT_DIR)/check_case.log; exit 1; \
 	  fi; \
 	done
+	@python3 tests/cases/lef_moved_pin.py $(REFERENCE_LEF) $(LAYOUT_DIR)/lef_moved_pin.lef > /dev/null
+	@python3 scripts/compare_lef.py $(REFERENCE_LEF) $(LAYOUT_DIR)/lef_moved_pin.lef > $(LAYOUT_DIR)/check_lef_case.log; \
+	if [ $$? -eq 1 ] && [ $$(grep -c '^FAIL ' $(LAYOUT_DIR)/check_lef_case.log) -eq 1 ] \
+	  && grep -q '^FAIL lef pin raw_data\[0\] ' $(LAYOUT_DIR)/check_lef_case.log; then \
+	  grep '^FAIL ' $(LAYOUT_DIR)/check_lef_case.log | sed 's|^|tests/cases/lef_moved_pin.py: |'; \
+	else \
+	  echo "tests/cases/lef_moved_pin.py: not caught"; cat $(LAYOUT_DIR)/check_lef_case.log; exit 1; \
+	fi
 
 # utilization, and clock skew and insertion delay at registers and macros for
 # each clock and corner, on the final layout
