@@ -111,3 +111,66 @@ check-timing-excerpts-cases:
 	    echo "$$case: $$(tail -1 $(RECORDS_DIR)/case/check.log)"; \
 	  fi; \
 	done
+
+# the kit's spread of wire resistance by layer on top of sign-off's
+# capacitance corners: setup at slow with max/nom, hold at fast with min/nom
+RESISTANCE_DIR := $(RECORDS_DIR)/resistance
+RESISTANCE_RULES ?= $(RCX_RULES)
+RESISTANCE_VIEW_max := slow_1p08V_125C
+RESISTANCE_VIEW_min := fast_1p32V_m40C
+
+.PHONY: resistance-corners
+resistance-corners: $(RESISTANCE_DIR)/corners.tsv
+
+$(RESISTANCE_DIR)/rules/ratios.tsv: scripts/resistance_corners.py scripts/rcx_ratios.py $(RESISTANCE_RULES)
+	@rm -f $@
+	python3 scripts/resistance_corners.py rules --kit $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx \
+	  --flow $(RESISTANCE_RULES) --out $(@D)
+
+# the records' extraction script runs unchanged, on a platform file that
+# differs from the flow's in the rule file alone
+$(RESISTANCE_DIR)/%/parasitics/layout.sha256: $(RESISTANCE_DIR)/rules/ratios.tsv scripts/extract_corners.tcl
+	@test -f $(RECORDS_DEF) || { echo "no layout at $(RECORDS_DEF)"; exit 1; }
+	@rm -f $@
+	@mkdir -p $(RESISTANCE_DIR)/$*/platform $(RESISTANCE_DIR)/logs
+	printf 'source %s\nset platform(rcx_rules) %s\n' $(abspath $(PLATFORM_DIR)/platform.tcl) \
+	  $(abspath $(RESISTANCE_DIR)/rules/$*.rules) > $(RESISTANCE_DIR)/$*/platform/platform.tcl
+	PLATFORM_DIR=$(RESISTANCE_DIR)/$*/platform LAYOUT_DEF=$(RECORDS_DEF) SPEF_DIR=$(RESISTANCE_DIR)/$*/parasitics \
+	  RECORDS_THREADS=$(RECORDS_THREADS) $(RECORDS_TIMER) -no_init -no_splash -threads $(RECORDS_THREADS) \
+	  -exit scripts/extract_corners.tcl > $(RESISTANCE_DIR)/logs/extract_$*.log 2>&1 \
+	  || { tail -20 $(RESISTANCE_DIR)/logs/extract_$*.log; exit 1; }
+	@test -f $@ || { echo "no parasitics in $(RESISTANCE_DIR)/$*"; exit 1; }
+
+define resistance_session
+	@rm -f $(RESISTANCE_DIR)/$(1)_$(2)/summary.tsv
+	$(call records_env,func,$(2)) SPEF_DIR=$(RESISTANCE_DIR)/$(1)/parasitics RESISTANCE_RUN=$(RESISTANCE_DIR)/$(1)_$(2) \
+	  $(3) $(RECORDS_TIMER) -no_init -no_splash -threads $(RECORDS_THREADS) -exit scripts/resistance_corners.tcl \
+	  > $(RESISTANCE_DIR)/logs/$(1)_$(2).log 2>&1 || { tail -20 $(RESISTANCE_DIR)/logs/$(1)_$(2).log; exit 1; }
+	@test -f $(RESISTANCE_DIR)/$(1)_$(2)/summary.tsv || { tail -20 $(RESISTANCE_DIR)/logs/$(1)_$(2).log; exit 1; }
+endef
+
+RESISTANCE_SCRIPTS := scripts/resistance_corners.tcl scripts/records_session.tcl
+
+$(RESISTANCE_DIR)/nom_%/summary.tsv: $(RESISTANCE_DIR)/nom/parasitics/layout.sha256 $(RESISTANCE_SCRIPTS)
+	$(call resistance_session,nom,$*)
+
+$(RESISTANCE_DIR)/max_slow/summary.tsv: $(RESISTANCE_DIR)/max/parasitics/layout.sha256 \
+  $(RESISTANCE_DIR)/nom_slow/summary.tsv $(RESISTANCE_SCRIPTS)
+	$(call resistance_session,max,slow,RESISTANCE_BASELINE=$(RESISTANCE_DIR)/nom_slow/endpoints.tsv)
+
+$(RESISTANCE_DIR)/min_fast/summary.tsv: $(RESISTANCE_DIR)/min/parasitics/layout.sha256 \
+  $(RESISTANCE_DIR)/nom_fast/summary.tsv $(RESISTANCE_SCRIPTS)
+	$(call resistance_session,min,fast,RESISTANCE_BASELINE=$(RESISTANCE_DIR)/nom_fast/endpoints.tsv)
+
+# the scaled spef must differ from the baseline's in resistance alone
+$(RESISTANCE_DIR)/spef_%.txt: $(RESISTANCE_DIR)/%/parasitics/layout.sha256 $(RESISTANCE_DIR)/nom/parasitics/layout.sha256 \
+  scripts/resistance_corners.py
+	@rm -f $@
+	python3 scripts/resistance_corners.py check-spef --side $* --ratios $(RESISTANCE_DIR)/rules/ratios.tsv \
+	  --baseline $(RESISTANCE_DIR)/nom/parasitics/$(RESISTANCE_VIEW_$*).spef \
+	  --scaled $(RESISTANCE_DIR)/$*/parasitics/$(RESISTANCE_VIEW_$*).spef --out $@
+
+$(RESISTANCE_DIR)/corners.tsv: $(RESISTANCE_DIR)/spef_max.txt $(RESISTANCE_DIR)/spef_min.txt \
+  $(RESISTANCE_DIR)/max_slow/summary.tsv $(RESISTANCE_DIR)/min_fast/summary.tsv scripts/resistance_corners.py
+	@rm -f $@
+	python3 scripts/resistance_corners.py table --dir $(RESISTANCE_DIR) --out $@
