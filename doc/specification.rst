@@ -339,6 +339,13 @@ accepted in the cycle right after a row's last beat is held in a short input
 queue, so nothing is lost, but its row then runs two cycles later than the rule
 above gives until the next gap. ``rgb_ready`` low never stops the pipeline.
 
+``rgb_ready`` and ``map_out_ready`` arrive late in the cycle, so each drives
+nothing but one select in front of every flip-flop that it affects. The select
+chooses between two next values computed from registers, one for the ready high
+and one for it low. No clock gate enable depends on a ready. The output credit
+count is one of these registers, and ``raw_ready`` is derived from the count
+held in it, never from ``rgb_ready`` directly.
+
 Latency
 -------
 
@@ -416,8 +423,11 @@ shift      50 ns           both clock pins in scan shift (``test_mode``, ``scan_
 
 Every pipeline stage's data registers are clocked through a clock gate
 (``sg13g2_slgcp_1`` behind the ``aloe_clock_gate`` wrapper) that the stage's
-incoming valid opens, with ``scan_en`` on its test enable. Valid bits and every
-register with a reset value run on the free clock.
+incoming valid opens, with ``scan_en`` on its test enable. The gates of the two
+output data registers (``rgb_data`` and ``map_out_data``) instead open while a
+beat waits in the unit or arrives, and the port's ready then selects whether the
+register holds or loads. Valid bits and every register with a reset value run on
+the free clock.
 
 The ``pix_clk`` tree starts at the north-middle pin, with at most 8 loads a
 buffer. The two macros of a pair hang on one clock buffer in their channel, on

@@ -132,7 +132,6 @@ module aloe_dms #(
   logic [10:0]           beat_column;
   logic [11:0]           beat_row;
   logic [BEAT_FLAGS-1:0] beat_flags;
-  logic                  credit_return;
   logic                  frame_drained;
 
   aloe_input u_input (
@@ -146,7 +145,8 @@ module aloe_dms #(
     .raw_eol             (raw_eol),
     .settings_pending    (settings_pending),
     .settings_active     (settings_active),
-    .credit_return       (credit_return),
+    .rgb_valid           (rgb_valid),
+    .rgb_ready           (rgb_ready),
     .frame_drained       (frame_drained),
     .beat_valid          (beat_valid),
     .beat_data           (beat_data),
@@ -428,7 +428,6 @@ module aloe_dms #(
     .rgb_data         (rgb_data),
     .rgb_sof          (rgb_sof),
     .rgb_eol          (rgb_eol),
-    .credit_return    (credit_return),
     .frame_drained    (frame_drained),
     .count_frame_done (count_frame_done)
   );

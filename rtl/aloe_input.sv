@@ -17,7 +17,8 @@ module aloe_input
   output settings_t             settings_active,
 
   // output side
-  input  logic                  credit_return,
+  input  logic                  rgb_valid,
+  input  logic                  rgb_ready,
   input  logic                  frame_drained,
 
   // beat entering the line buffer stage
@@ -165,7 +166,8 @@ module aloe_input
   logic              row_error_next;
   logic [15:0]       timer_next;
   logic [15:0]       period_next;
-  logic signed [6:0] credits_next;
+  (* keep *) logic signed [6:0] credits_spent;
+  (* keep *) logic signed [6:0] credits_returned;
   logic signed [6:0] credits_free;
   logic              last_pending;
   logic              ready_next;
@@ -348,7 +350,10 @@ module aloe_input
   end
 
   // credits, and ready for the next cycle
-  assign credits_next = credits - 7'(slot_spend) + 7'(credit_return);
+  // A credit returns as its beat leaves the rgb port. rgb_ready arrives late in the cycle, so it
+  // only selects between the two sums, which are kept as nets to hold the select out of the adders.
+  assign credits_spent    = credits - 7'(slot_spend);
+  assign credits_returned = credits_spent + 7'(rgb_valid);
 
   // A beat may be taken at the port in this cycle while raw_ready is high, and it is seen
   // only in the next one. It is counted against the credits, and when it may be the frame's
@@ -392,7 +397,7 @@ module aloe_input
       row_error           <= row_error_next;
       timer               <= timer_next;
       period              <= period_next;
-      credits             <= credits_next;
+      credits             <= rgb_ready ? credits_returned : credits_spent;
       raw_ready           <= ready_next;
       count_framing_error <= framing_error && !row_error;
       count_raw_discard   <= discarding;

@@ -60,9 +60,20 @@ module aloe_map_writer
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  queue_count;
-  logic        load;
-  logic [64:0] queue_head;
+  logic        load_stalled;
   logic        output_clk;
+
+  // next values for map_out_ready high and low
+  (* keep *) logic        queued;
+  (* keep *) logic        valid_stalled;
+  (* keep *) logic [1:0]  read_pointer_ready;
+  (* keep *) logic [1:0]  read_pointer_stalled;
+  (* keep *) logic [2:0]  queue_count_ready;
+  (* keep *) logic [2:0]  queue_count_stalled;
+  (* keep *) logic        sof_next;
+  (* keep *) logic        sof_held;
+  (* keep *) logic [64:0] queue_head;
+  (* keep *) logic [63:0] data_held;
 
   // which beats give a block's code
   assign last_column = settings_active.width[11:1] - 11'd2;
@@ -173,8 +184,20 @@ module aloe_map_writer
   end
 
   // queue
-  assign load       = (!map_out_valid || map_out_ready) && queue_count != 3'd0;
-  assign queue_head = queue[read_pointer];
+  // map_out_ready arrives late in the cycle, so it drives only the last select of each register
+  // below. The next values for the ready high and for it low are kept as nets, so that synthesis
+  // cannot merge the select into the logic behind it.
+  assign queued       = queue_count != 3'd0;
+  assign load_stalled = !map_out_valid && queued;
+  assign queue_head   = queue[read_pointer];
+
+  assign read_pointer_ready   = read_pointer + {1'b0, queued};
+  assign read_pointer_stalled = read_pointer + {1'b0, load_stalled};
+  assign queue_count_ready    = queue_count + {2'd0, push} - {2'd0, queued};
+  assign queue_count_stalled  = queue_count + {2'd0, push} - {2'd0, load_stalled};
+  assign valid_stalled        = queued || map_out_valid;
+  assign sof_next             = queued ? queue_head[64] : map_out_sof;
+  assign sof_held             = map_out_valid ? map_out_sof : sof_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,12 +208,10 @@ module aloe_map_writer
       map_out_sof   <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {1'b0, push};
-      read_pointer  <= read_pointer + {1'b0, load};
-      queue_count   <= queue_count + {2'd0, push} - {2'd0, load};
-      map_out_valid <= queue_count != 3'd0 || (map_out_valid && !map_out_ready);
-      if (load) begin
-        map_out_sof <= queue_head[64];
-      end
+      read_pointer  <= map_out_ready ? read_pointer_ready : read_pointer_stalled;
+      queue_count   <= map_out_ready ? queue_count_ready : queue_count_stalled;
+      map_out_valid <= map_out_ready ? queued : valid_stalled;
+      map_out_sof   <= map_out_ready ? sof_next : sof_held;
     end
   end
 
@@ -212,16 +233,18 @@ module aloe_map_writer
     assign queue[i] = stored;
   end
 
-  // output register
+  // output register, held by the ready's select while a word waits at the port
   aloe_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (queued),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
+  assign data_held = map_out_valid ? map_out_data : queue_head[63:0];
+
   always_ff @(posedge output_clk) begin
-    map_out_data <= queue_head[63:0];
+    map_out_data <= map_out_ready ? queue_head[63:0] : data_held;
   end
 
 endmodule
