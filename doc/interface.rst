@@ -10,7 +10,7 @@ Ports
 ===================  =====  =====  ===========  ========================================================
 Port                 Dir    Bits   Clock        Use
 ===================  =====  =====  ===========  ========================================================
-``pix_clk``          in     1                   pixel clock, 126 MHz
+``pix_clk``          in     1                   pixel clock, 126 MHz or 151.2 MHz by speed grade
 ``pix_rst_n``        in     1      async        pixel-domain reset, active low
 ``raw_valid``        in     1      pix_clk      raw beat offered
 ``raw_ready``        out    1      pix_clk      raw beat taken
@@ -133,7 +133,8 @@ Resets
 ``pix_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously
 and released through a two-stage synchronizer in its own domain. In
 ``test_mode`` the pins drive the flip-flops' resets directly. Each must be held
-low for at least 100 ns, which is 13 ``pix_clk`` and 5 ``reg_clk`` cycles.
+low for at least 100 ns, which is 5 ``reg_clk`` cycles and 13 ``pix_clk``
+cycles at 126 MHz (16 at 151.2 MHz).
 ``test_mode`` is low in function and high only in scan test. With it high the
 resets bypass the synchronizers, so the settings rule after a pixel reset does
 not hold: a settings transfer that the register side starts as the pixel reset

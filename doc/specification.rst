@@ -413,13 +413,14 @@ RAW column to drain before the next row reads the words it writes.
 Clocking
 --------
 
-=========  ==============  ==========================================================
-Clock      Period          Domain
-=========  ==============  ==========================================================
-pix_clk    7.936 ns        everything but the register file, and all 15 macros
-reg_clk    20 ns           the register file and its port, asynchronous to pix_clk
-shift      50 ns           both clock pins in scan shift (``test_mode``, ``scan_en``)
-=========  ==============  ==========================================================
+=========  =====================  ==========================================================
+Clock      Period                 Domain
+=========  =====================  ==========================================================
+pix_clk    7.936 ns (126 MHz)     everything but the register file, and all 15 macros
+\          6.613 ns (151.2 MHz)
+reg_clk    20 ns                  the register file and its port, asynchronous to pix_clk
+shift      50 ns                  both clock pins in scan shift (``test_mode``, ``scan_en``)
+=========  =====================  ==========================================================
 
 Every pipeline stage's data registers are clocked through a clock gate
 (``sg13g2_slgcp_1`` behind the ``aloe_clock_gate`` wrapper) that the stage's
