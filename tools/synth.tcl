@@ -24,7 +24,9 @@ set_keep_registers
 # buffer trees are left for placement to rebuild
 set_layout_estimate -figures {hand_over 0.1}
 
-read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+foreach sdc $env(SYNTH_SDC) {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 # the clock gates instantiated in the rtl stay, enabled or not
 set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]

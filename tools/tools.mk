@@ -4,7 +4,7 @@ export OPENROAD_EXE := $(shell command -v laypnr)
 define run_synthesis
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES='$(RTL_FILES)' SYNTH_PARAMETERS='$(TOP_PARAMETERS)' \
-	SYNTH_LIBS='$(SLOW_LIB_FILES)' SYNTH_LEFS='$(TECH_LEF) $(SC_LEF)' SYNTH_SDC=$(SDC_FUNC) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS='$(SLOW_LIB_FILES)' SYNTH_LEFS='$(TECH_LEF) $(SC_LEF)' SYNTH_SDC='$(SDC_FUNC) $(SDC_SYNTH)' SYNTH_THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR)|FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log | sed 's/^/  /' || true
 	cat $(SYNTH_DIR)/counts.txt
