@@ -19,6 +19,7 @@ TOP_PARAMETERS := $(if $(DIRECTIONS),DIRECTIONS=$(DIRECTIONS))
 
 SDC_FUNC := flow/constraints/aloe_dms_func.sdc
 SDC_SHIFT := flow/constraints/aloe_dms_shift.sdc
+SDC_SYNTH := flow/constraints/aloe_dms_synth.sdc
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 
 design_json = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($(1))')
@@ -63,7 +64,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(TOP_PARAMETERS) pix_period=$(PIX_PERIOD))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) $(SDC_SYNTH) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(TOP_PARAMETERS) pix_period=$(PIX_PERIOD))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
