@@ -25,6 +25,7 @@ proc read_constraints {} {
   # in function both test pins are still and in shift both clocks are one,
   # so their paths into reg_clk flops are false here
   set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
+  set_max_transition $::max_data_slew [current_design]
 }
 read_constraints
 source $rc_script
@@ -116,10 +117,71 @@ clock_tree_synthesis -clk_nets [$branch_net getName] -sink_clustering_size $cts_
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# early and late clock arrival at a pin, derates included
+proc clock_edges {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# the read's lead: from the latest macro clock pin of a unit to the earliest
+# clock pin of the registers that its reads reach
+proc read_lead {unit {corner slow}} {
+  set block [ord::get_db_block]
+  set macros {}
+  set macro_late {}
+  foreach inst [$block getInsts] {
+    if {[string match $unit.* [$inst getName]] && [[$inst getMaster] isBlock]} {
+      lappend macros [$inst getName]
+      lappend macro_late [lindex [clock_edges [get_pins [$inst getName]/$::sram_clock_pin] $corner] 1]
+    }
+  }
+  set capture_early {}
+  foreach path_end [find_timing_paths -from [get_cells $macros] -path_delay max -corner $corner \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        lappend capture_early [lindex [clock_edges [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $corner] 0]
+      }
+    }
+  }
+  if {$macro_late eq {} || $capture_early eq {}} {
+    error "$unit: [llength $macro_late] macro clock pins and [llength $capture_early] capture registers"
+  }
+  return [expr {[tcl::mathfunc::min {*}$capture_early] - [tcl::mathfunc::max {*}$macro_late]}]
+}
+
+# the lead is made on the capture side: buffers ahead of each capture clock
+# gate delay its registers alone, so that neither the register tree, the
+# output port registers nor the macros' input setup pay for it
+set lead_summary {}
+foreach unit $sram_units {
+  set lead [read_lead $unit]
+  set first $lead
+  set added 0
+  while {$lead < $sram_lead_target && $added < $sram_lead_buffers} {
+    insert_buffer -buffer_cell $sram_lead_buffer -load_pins [get_pins $unit.u_capture_gate.u_cell/CLK] \
+      -buffer_name sram_lead -net_name sram_lead
+    incr added
+    estimate_parasitics -placement
+    set lead [read_lead $unit]
+  }
+  lappend lead_summary [format "%s lead %.3f ns, %.3f ns with %d buffers" $unit $first $lead $added]
+}
+detailed_placement
+estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_db $layout_dir/cts_tree.odb
 
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -130,10 +192,7 @@ write_db $layout_dir/cts.odb
 
 # figures of the stage
 proc clock_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin]"
-  }
+  lassign [clock_edges $pin $corner] early late
   return [expr {($early + $late) / 2}]
 }
 
@@ -171,12 +230,32 @@ foreach corner $corners {
   set arrivals [lmap pin $macro_clock_pins {clock_arrival $pin $corner}]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set latest [tcl::mathfunc::max {*}$arrivals]
-  puts $summary [format "%s: %s registers at %.3f ns mean, macros %.3f to %.3f ns, lead %.3f to %.3f ns" \
+  puts $summary [format "%s: %s registers at %.3f ns mean, macros %.3f to %.3f ns, %.3f to %.3f ns ahead of the mean" \
     $corner $sram_clock $registers $earliest $latest [expr {$registers - $latest}] [expr {$registers - $earliest}]]
 }
 puts $summary [format "setup worst slack %.3f ns, total %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 foreach corner $corners {
   puts $summary "$corner: hold worst slack [path_slack $corner min], sram reads [path_slack $corner max -from $macros] ns,\
  sram inputs setup [path_slack $corner max -to $macros] ns, hold [path_slack $corner min -to $macros] ns"
+}
+foreach line $lead_summary {
+  set unit [lindex $line 0]
+  puts $summary [format "sram reads: %s; after repair %.3f ns at slow, %.3f ns at fast" $line \
+    [read_lead $unit slow] [read_lead $unit fast]]
+}
+foreach corner $corners {
+  set slews {}
+  foreach pin $macro_clock_pins {
+    with_output_to_variable text [list report_slews -corner $corner $pin]
+    if {![regexp {\^ [0-9.]+:([0-9.]+)} $text -> slew]} {
+      error "no rising slew at [get_full_name $pin]"
+    }
+    lappend slews $slew
+  }
+  set worst [tcl::mathfunc::max {*}$slews]
+  puts $summary [format "%s: slew at the macros' clock pins at most %.3f ns, limit %.3f ns" $corner $worst $sram_clock_slew_limit]
+  if {$worst > $sram_clock_slew_limit} {
+    error [format "%s: %.3f ns of slew at a macro's clock pin, over the limit of %.3f ns" $corner $worst $sram_clock_slew_limit]
+  }
 }
 close $summary

@@ -106,6 +106,9 @@ set scan_chains {pix_clk {0 1 2 3 4 5 6 7} reg_clk {8}}
 set scan_column_width 40.0
 set scan_out_buffer sg13g2_buf_2
 
+# the limit on data transitions that every repair keeps
+set max_data_slew 0.6
+
 # placement
 set place_density 0.70
 set pocket_density 60
@@ -137,6 +140,14 @@ set cts_leaf_fanout 8
 set cts_buffer_distance 300.0
 set cts_root_buffer sg13g2_buf_16
 set sram_channel_buffer sg13g2_buf_4
+# the read's lead at slow with derates, from the macros' clock pins to their
+# capture registers, made with buffers ahead of the capture clock gates
+set sram_units {u_line_buffer u_green_buffer u_map_buffer u_vector_store}
+set sram_lead_target 1.25
+set sram_lead_buffer sg13g2_buf_2
+set sram_lead_buffers 8
+# a slow edge at a macro's clock pin lengthens its access time
+set sram_clock_slew_limit 0.15
 set setup_margin 0.0
 # hold is repaired to 0.1 ns on estimated wires, which read hold more kindly
 # than extraction does
