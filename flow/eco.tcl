@@ -26,6 +26,7 @@ foreach sdc $sdc_files {
 # repaired too; their paths into reg_clk flops are false for the same reason
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
+set_max_transition $max_data_slew [current_design]
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use

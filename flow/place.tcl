@@ -23,6 +23,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # their input delays count from pix_clk, but in function they are still and in
 # shift both clocks are one, so paths from them into reg_clk flops are false
 set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
+set_max_transition $max_data_slew [current_design]
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -69,11 +70,12 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
+improve_placement
 
-# clusters for the cells that the second placement took out of reach
+# clusters for the cells that the placement took out of reach, once the last
+# pass has moved the buffers of the macros' pins to the pins
 spare_insert [spare_gaps $spare_sites] PLACED
 detailed_placement
-improve_placement
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

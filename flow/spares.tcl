@@ -145,18 +145,35 @@ proc spare_sites {} {
 # target, which stays short of the reach because legalization moves clusters
 proc spare_gaps {sites} {
   set macro_boxes [macro_keepouts]
+  # a cell in a macro's keep-out counts as standing at the keep-out's nearer
+  # edge, where a cluster can go, and tie cells count as in the reach check
   set centres {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
-      lassign [cell_centre $inst] x y
-      if {![in_keepout $x $y $macro_boxes]} {
-        lappend centres $x $y
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]] ||
+        [string match $::spare_tie_cell $master] || [string match sg13g2_tiehi $master]} {
+      continue
+    }
+    lassign [cell_centre $inst] x y
+    foreach box $macro_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        set y [expr {$y - $y1 < $y2 - $y ? $y1 - $::spare_band_depth : $y2 + $::spare_band_depth}]
       }
     }
+    lappend centres $x $y
   }
   set nearest [lrepeat [expr {[llength $centres] / 2}] 1e9]
   set gaps {}
-  set added $sites
+  # clusters already in the layout count where legalization put them, which is
+  # not always their site
+  set added {}
+  foreach {name x y} $sites {
+    if {[catch {centroid spare_${name}_*} centre]} {
+      set centre [list $x $y]
+    }
+    lappend added $name {*}$centre
+  }
   while 1 {
     foreach {name px py} $added {
       set index 0
@@ -313,11 +330,18 @@ proc spare_report {summary_file sites_file} {
   set cell_area 0.0
   set farthest 0.0
   set farthest_cell ""
+  # tie cells are left out of the reach, since no change ever needs a spare
+  # beside one, and the last placement pass moves those of the macros' pins to
+  # the pins, out of the clusters' reach
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
       continue
     }
     set cell_area [expr {$cell_area + [cell_area $inst]}]
+    if {[string match $::spare_tie_cell [[$inst getMaster] getName]] ||
+        [string match sg13g2_tiehi [[$inst getMaster] getName]]} {
+      continue
+    }
     lassign [cell_centre $inst] cx cy
     set nearest 1e9
     foreach {px py} $points {
