@@ -143,10 +143,11 @@ spare-picture: $(FINAL_DEF) $(FINAL_GDS)
 # stage paths by unit, sram reads and inputs, the stabilizer loop, port groups
 # and crossings, with the sram clock's lead once the tree stands
 CLASS_DB ?= cts.odb
+CLASS_SPEF ?=
 .PHONY: timing-classes
 timing-classes:
 	@for mode in func shift; do \
-	  $(LAYOUT_ENV) CLASS_DB=$(CLASS_DB) CLASS_MODE=$$mode CLASS_OUT=$(LAYOUT_DIR)/classes_$(basename $(CLASS_DB))_$$mode.txt \
+	  $(LAYOUT_ENV) CLASS_DB=$(CLASS_DB) CLASS_SPEF=$(CLASS_SPEF) CLASS_MODE=$$mode CLASS_OUT=$(LAYOUT_DIR)/classes_$(basename $(CLASS_DB))_$$mode.txt \
 	    $(OPENROAD_EXE) -no_init -no_splash -threads $(STAGE_THREADS) -exit scripts/timing_classes.tcl \
 	    > $(LAYOUT_DIR)/classes_$$mode.log 2>&1 || { tail -20 $(LAYOUT_DIR)/classes_$$mode.log; exit 1; }; \
 	  cat $(LAYOUT_DIR)/classes_$(basename $(CLASS_DB))_$$mode.txt; \

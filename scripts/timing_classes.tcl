@@ -29,7 +29,13 @@ foreach inst [$block getInsts] {
 }
 read_sdc flow/constraints/aloe_dms_$mode.sdc
 source $rc_script
-estimate_parasitics -placement
+if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+  read_spef $layout_dir/$::env(CLASS_SPEF)
+  set parasitics "extracted parasitics ($::env(CLASS_SPEF))"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 # units by the first level of the instance name
 proc unit_of {pin} {
@@ -118,7 +124,7 @@ proc classify {delay corner slack_max} {
 
 set loop_cells [lmap cell [get_cells $loop_registers] {get_full_name $cell}]
 set report [open $out w]
-puts $report "# $database, mode $mode, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks, placement parasitics"
+puts $report "# $database, mode $mode, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks, $parasitics"
 puts $report "# class, worst slack (ns), endpoints under 0, endpoints listed (slack under the bound)"
 foreach {delay corner bound} {max slow 50.0 min fast 1.0 min slow 1.0} {
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
