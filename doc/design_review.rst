@@ -7,7 +7,7 @@ finding below gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Testbench runs are named by their plusargs (see the testbench description).
 Later changes to the architecture were reviewed in the same way, and their
-findings follow in the second and third tables.
+findings follow in the later tables.
 
 Plan review
 -----------
@@ -399,3 +399,123 @@ reviewed against the kit's fill macros, its DRC decks and its rule table.
        sign-off's 1.12 and 0.88 capacitance factors, and the README says what
        was compared.
      - ``make rcx-ratios`` and the extraction-corner record
+
+Review of the speed grade plan
+------------------------------
+
+The plan for the 151.2 MHz grade was reviewed against its budgets with the
+requirements, the plan and the SRAM macro's datasheet and Liberty. The plan
+review numbers its findings S1 to S4. They are G1 to G4 here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A lead made by a longer register branch puts the registers 2.1 to
+       2.2 ns behind the ``pix_clk`` pin at slow, which a DMA output with
+       2.36 ns for clock arrival, clock-to-output and route cannot carry.
+     - high
+     - The lead is made on the capture side. Buffers ahead of each memory
+       unit's capture clock gate delay only the registers that capture the
+       reads, so the register tree and the output port registers keep their
+       arrival. The port budgets count from the registers' mean clock
+       arrival.
+     - the clock tree stage's summary, the clock record of each grade, the
+       port groups of sign-off's slack check
+   * - G2
+     - Registering ``rgb_ready`` at its pin lets a beat sit on the port a
+       cycle after it moved, so it moves twice or ``rgb_valid`` falls every
+       other cycle.
+     - medium
+     - Each ready drives one select per register, between two values that
+       do not depend on it, and no clock gate enable (H1 to H6 below).
+     - the stall and ready-toggle runs and the workload's 2.000 pixels a
+       cycle in the testbench; the ready rows of ``make timing-classes``
+   * - G3
+     - Open items kept in ``tb/pending`` are not read by sign-off, so a
+       landing with an open item of the grade fails.
+     - medium
+     - The open items of both grades stand in ``signoff/pending`` under keys
+       that name the level. There is no ``tb/pending``.
+     - ``signoff lock`` and the CI run
+   * - G4
+     - The derate grows with the lead and a slow edge at ``A_CLK`` raises
+       the access time from 6.45 to 6.46 ns, so 0.91 ns of lead is short.
+     - low
+     - The lead is measured from the latest macro clock pin (late) to the
+       earliest capture register (early) at slow, and raised to at least
+       1.25 ns. The slew at the macros' clock pins is held under 0.15 ns,
+       and the stage stops above it.
+     - the clock tree stage's summary at slow and fast; SRAM reads in
+       sign-off's slack check
+
+Review of the ready inputs
+--------------------------
+
+The change to the two ready inputs was reviewed before it was coded, by a
+reviewer with no part in it who had the specification, the proposal and the
+RTL of the output, map writer and input units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - As proposed, ``rgb_data`` selected on ``!rgb_valid || rgb_ready``
+       and ``map_out_data`` on an OR and an AND of its ready, so each ready
+       passed more than one gate before its select.
+     - medium
+     - Both data registers take ``ready ? next : (valid ? hold : next)``,
+       and both arms are kept as nets so that synthesis cannot fold the
+       select back into the adders.
+     - the synthesized netlist (each ready reaches buffers and one select
+       per register); ready rows of ``make timing-classes``
+   * - H2
+     - The 32 output queue entries now also take a beat that bypasses the
+       queue, where they held before, so their next-value functions differ
+       from the old RTL.
+     - medium
+     - A second assertion in the output unit checks that no live slot is
+       written. The old and new RTL were compared unit by unit, and every
+       register but the entries proved equal.
+     - the testbench with both assertions; equivalence of each netlist with
+       the RTL
+   * - H3
+     - The new ready paths were not timed before the change.
+     - low
+     - Timed at 6.613 ns on the clock tree stage: before repair
+       ``rgb_ready`` went from -1.115 to +0.296 ns and ``map_out_ready``
+       from -0.557 to -0.052 ns.
+     - ready rows of ``make timing-classes``; sign-off's slack check of
+       both grades
+   * - H4
+     - Every arriving beat now opens an entry's gate, and the output data
+       registers clock while a beat waits, which costs power.
+     - low
+     - Accepted. The figure is in each grade's power check.
+     - sign-off's power check of both grades
+   * - H5
+     - The change adds selects and two buffer trees, and the floorplan rule
+       would widen the die by about 2.4 um.
+     - low
+     - Synthesis came out 270 cells smaller. The die is held, and the
+       starting utilization is recorded.
+     - the floorplan stage's utilization
+   * - H6
+     - The specification said every stage's data registers are gated by the
+       stage's incoming valid, and gave only the 126 MHz clock.
+     - low
+     - The specification and the interface description give both grades and
+       the output registers' gating.
+     - the documents
