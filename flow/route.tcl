@@ -36,7 +36,7 @@ proc route_globally {report} {
   if {$category ne "NULL"} {
     odb::dbMarkerCategory_destroy $category
   }
-  global_route -allow_congestion -congestion_report_file $report
+  global_route -allow_congestion -congestion_iterations $::congestion_iterations -congestion_report_file $report
   set category [$block findMarkerCategory "Global route"]
   return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 }

@@ -162,7 +162,10 @@ set forbidden_layers {TopMetal2}
 # metal2 and metal3 keep a smaller pin-access reserve than usual, because the
 # channel mouths and the strip beside the raw column overflowed with it, and
 # the upper layers keep none, since no cell has a pin on them
-set layer_adjustment {Metal2 0.35 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set layer_adjustment {Metal2 0.3 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+# rounds of the global router against overflow, past its early end: after
+# repair one gcell edge at the east column's open corner stayed one track over
+set congestion_iterations 100
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
