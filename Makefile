@@ -134,12 +134,34 @@ check-macros:
 define run_steps
 	@failed=""; \
 	for step in $(1); do \
-	  echo "== $$step"; \
+	  echo "== $$step $$(date +%T)"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "all steps passed"
 endef
+
+# the steps of $(1) for every grade side by side, each into a log of its own
+# that is shown once all have ended
+GRADE_LOGS := build/grades
+define run_grades
+	@mkdir -p $(GRADE_LOGS); \
+	for grade in $(GRADES); do \
+	  { $(MAKE) --no-print-directory GRADE=$$grade grade-steps GRADE_STEPS='$(1)' > $(GRADE_LOGS)/$$grade.log 2>&1; \
+	    echo $$? > $(GRADE_LOGS)/$$grade.status; } & \
+	done; \
+	wait; \
+	failed=""; \
+	for grade in $(GRADES); do \
+	  echo "==== $$grade"; cat $(GRADE_LOGS)/$$grade.log; \
+	  [ "$$(cat $(GRADE_LOGS)/$$grade.status)" = 0 ] || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed grades:$$failed"; exit 1; fi
+endef
+
+.PHONY: grade-steps
+grade-steps:
+	$(call run_steps,$(GRADE_STEPS))
 
 # the direction tables in the rtl and the documents, and each grade's design
 # description, against their generators
@@ -147,17 +169,39 @@ check-generated:
 	python3 scripts/direction_terms.py --check
 	python3 scripts/grade_design.py --check
 
-# continuous integration
+# continuous integration: the grade-free checks once, both grades' layouts
+# side by side, then the checks that hold one grade to the other
 LAYOUT_TEST_TARGET ?= views
 SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
-TEST_STEPS := check-generated signoff-bench register-checks signoff-mutants synth $(LAYOUT_TEST_TARGET) eqcheck early check-floorplan check-floorplan-cases check-macros \
-  check-tm2 check-fill-cases scan-sim xcheck signoff-layout
+COMMON_TEST_STEPS := check-generated signoff-bench register-checks signoff-mutants
+GRADE_TEST_STEPS := synth $(LAYOUT_TEST_TARGET) eqcheck early check-macros check-tm2 scan-sim xcheck signoff-layout
+LAST_TEST_STEPS := check-floorplan-grades check-floorplan-cases check-fill-cases
 # the metal fill and the kit's decks are left to make signoff, so the views and
 # the TopMetal2 check here take the unfilled gds, which the fill never changes
 # on TopMetal2
-test: export VIEW_GDS = $(UNFILLED_GDS)
+test: export VIEW_UNFILLED = 1
 test:
-	$(call run_steps,$(TEST_STEPS))
+	@failed=""; \
+	$(MAKE) --no-print-directory test-common || failed="$$failed test-common"; \
+	$(MAKE) --no-print-directory test-grades || failed="$$failed test-grades"; \
+	$(MAKE) --no-print-directory test-last || failed="$$failed test-last"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "test passed"
+
+.PHONY: test-common test-grades test-last
+test-common:
+	$(call run_steps,$(COMMON_TEST_STEPS))
+
+test-grades:
+	$(call run_grades,$(GRADE_TEST_STEPS))
+
+test-last:
+	$(call run_steps,$(LAST_TEST_STEPS))
+
+# each grade's floorplan, and its abstract against the 126 MHz grade's
+.PHONY: check-floorplan-grades
+check-floorplan-grades:
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade check-floorplan || exit 1; done
 
 # each partial run has a folder of its own, since a run empties its folder first
 signoff-bench:
@@ -170,13 +214,39 @@ signoff-mutants:
 signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout
 
-# the whole sign-off run and the project's own checks beside it, on a full rebuild
-SIGNOFF_STEPS := synth views eqcheck signoff-all check-floorplan check-macros check-tm2 check-fill-cases scan-sim xcheck
+# both grades rebuilt side by side and signed off in full, one whole sign-off
+# run at a time, with the project's own checks beside them
+SIGNOFF_LAYOUT_STEPS := synth views eqcheck
+SIGNOFF_STEPS := signoff-grades check-floorplan-grades check-macros-grades check-tm2-grades check-fill-cases \
+  scan-sim-grades xcheck-grades
 signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-layouts || failed="$$failed signoff-layouts"; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed signoff-checks"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "signoff steps passed"
+
+.PHONY: signoff-layouts signoff-checks
+signoff-layouts:
+	$(call run_grades,$(SIGNOFF_LAYOUT_STEPS))
+
+signoff-checks:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
+SIGNOFF_RUN_OPTIONS ?=
 signoff-all:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTIONS)
+
+.PHONY: signoff-grades check-macros-grades check-tm2-grades scan-sim-grades xcheck-grades
+signoff-grades: GRADE_STEP = signoff-all
+check-macros-grades check-tm2-grades scan-sim-grades xcheck-grades: GRADE_STEP = $(patsubst %-grades,%,$@)
+signoff-grades check-macros-grades check-tm2-grades scan-sim-grades xcheck-grades:
+	@failed=""; \
+	for grade in $(GRADES); do \
+	  echo "== $(GRADE_STEP) $$grade $$(date +%T)"; \
+	  $(MAKE) --no-print-directory GRADE=$$grade $(GRADE_STEP) || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/directions $(BUILD)/eqcheck $(BUILD)/bench $(BUILD)/stamps $(PLATFORM_DIR)

@@ -1,10 +1,13 @@
 # timing and clock records of a finished layout, for chip integration
-SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_RUN_DIR ?= build/signoff/$(GRADE)
 RECORDS_DIR ?= $(BUILD)/records
 RECORDS_DEF ?= $(FINAL_DEF)
 RECORDS_THREADS := 4
 RECORDS_SLEW_LIMIT ?= 0.6
 RECORDS_TIMER ?= openroad
+
+# each grade's records in documents of its own
+RECORD_SUFFIX := $(if $(filter aloe_dms,$(GRADE)),,_$(subst aloe_dms_,,$(GRADE)))
 
 # the commit that made the layout, which the records name
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
@@ -91,10 +94,10 @@ TIMING_RECORD_OPTIONS := --paths $(RECORDS_DIR)/timing --layout $(RECORDS_DEF) \
   --source $(TIMING_SOURCE) --layout-commit $(LAYOUT_COMMIT)
 
 timing-paths-record: $(TIMING_SUMMARIES) $(REPAIR_COST)
-	python3 scripts/timing_excerpts.py $(SIGNOFF_RUN_DIR) $(TIMING_RECORD_OPTIONS) --record runs/timing_paths.rst
+	python3 scripts/timing_excerpts.py $(SIGNOFF_RUN_DIR) $(TIMING_RECORD_OPTIONS) --record runs/timing_paths$(RECORD_SUFFIX).rst
 
 clock-trees-record: $(CLOCK_TABLES) $(HOLD_TABLE)
-	tclsh scripts/clock_tables.tcl $(RECORDS_DIR) $(RECORDS_DEF) $(LAYOUT_COMMIT) runs/clock_trees.rst
+	tclsh scripts/clock_tables.tcl $(RECORDS_DIR) $(RECORDS_DEF) $(LAYOUT_COMMIT) runs/clock_trees$(RECORD_SUFFIX).rst
 
 # the kit's min and max extraction rules against its nominal, and the flow's
 # own rules against the same nominal

@@ -13,7 +13,7 @@ SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(
 VIEW_TOLERANCE := 0.010
 
 # the filled gds, or the unfilled one where only the timing views matter
-VIEW_GDS ?= $(FINAL_GDS)
+VIEW_GDS ?= $(if $(VIEW_UNFILLED),$(UNFILLED_GDS),$(FINAL_GDS))
 
 .PHONY: check-views views-cases
 
