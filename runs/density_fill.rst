@@ -183,7 +183,8 @@ in gaps where a 10 um square fits (the 10.6 um between two straps), 2.9% in
 gaps of 5 to 10 um and 3.4% in gaps under 5 um that take no fill. Pieces of
 10 x 10 um at 3 um spacing cover about 72% of a 10.6 um gap, so the estimate
 was 16.4 + 0.72 x 33.5 = 40%, well over 25%. The strap plan was therefore
-kept as it is. The own fill gave 41.1%.
+kept as it is. In the release 1.2 run the own fill gave 40.8% (the density
+table below).
 
 Density
 -------
