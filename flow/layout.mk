@@ -52,9 +52,11 @@ $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.inputs
 	$(call run_stage,pdn)
 
 # placement with the scan chains stitched, its timing and one global route
+GRADIENT_TILE_ROWS ?= 0
+export GRADIENT_TILE_ROWS
 $(LAYOUT_DIR)/place.inputs: $(LAYOUT_DIR)/pdn.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/pdn.odb flow/settings.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl \
-	  $(SDC_FUNC) $(PLATFORM_VIEWS) $(PLATFORM_TIMING),)
+	  flow/gradient_groups.tcl $(SDC_FUNC) $(PLATFORM_VIEWS) $(PLATFORM_TIMING),tiles=$(GRADIENT_TILE_ROWS))
 
 $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.inputs
 	$(call run_stage,place)
@@ -114,6 +116,17 @@ picture: $(PLACED_DEF)
 	$(LAYOUT_ENV) PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -30 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@ls -l $(PICTURE)
+
+# each gradient direction's cells in a colour of its own, on the placed design
+GRADIENT_PICTURE ?= doc/images/gradient$(RECORD_SUFFIX).png
+.PHONY: gradient-picture
+gradient-picture: $(LAYOUT_DIR)/place.odb
+	$(LAYOUT_ENV) GROUPS_DB=place.odb GROUPS_OUT=$(LAYOUT_DIR)/gradient_groups.txt $(OPENROAD_EXE) -no_init -no_splash \
+	  -exit scripts/gradient_groups.tcl > $(LAYOUT_DIR)/gradient_groups.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/gradient_groups.log; exit 1; }
+	@grep '^direction' $(LAYOUT_DIR)/gradient_groups.log
+	klayout -zz -rd groups_file=$(LAYOUT_DIR)/gradient_groups.txt -rd png_file=$(GRADIENT_PICTURE) -rd width=500 \
+	  -r scripts/gradient_picture.py
 
 # the final layout from its gds, every layer in the kit's colours
 .PHONY: layout-picture

@@ -56,12 +56,102 @@ scan_stitch
 source $flow_dir/spares.tcl
 spare_insert [spare_sites] FIRM
 
+# the gradient's directions in tiles of one box, each centred on its own cells
+# as the first placement left them, so that the term registers stay with the
+# adders that read them; rows by height, then tiles by x within a row
+source $flow_dir/gradient_groups.tcl
+# off in the flow, since it lost setup slack at the clock tree stage and
+# overflowed the global route
+set direction_regions {}
+if {$gradient_tile_rows > 0} {
+  set groups [gradient_groups $block]
+  set centres {}
+  set xs {}
+  set ys {}
+  set area 0.0
+  dict for {direction insts} $groups {
+    set direction_xs {}
+    set direction_ys {}
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set area [expr {$area + double([$box getDX]) * [$box getDY] / ($dbu * $dbu)}]
+      lappend direction_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend direction_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    lappend xs {*}$direction_xs
+    lappend ys {*}$direction_ys
+    set middle [expr {[llength $direction_xs] / 2}]
+    lappend centres [list $direction [lindex [lsort -real $direction_xs] $middle] [lindex [lsort -real $direction_ys] $middle]]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set low [expr {int(0.05 * [llength $xs])}]
+  set high [expr {int(0.95 * [llength $xs])}]
+  set x1 [lindex $xs $low]
+  set x2 [lindex $xs $high]
+  set y1 [lindex $ys $low]
+  set y2 [lindex $ys $high]
+  # grown about its centre until it holds the cells at the group density
+  set scale [expr {max(1.0, sqrt($area / $gradient_tile_density / (($x2 - $x1) * ($y2 - $y1))))}]
+  set centre_x [expr {($x1 + $x2) / 2}]
+  set centre_y [expr {($y1 + $y2) / 2}]
+  set width [expr {($x2 - $x1) * $scale}]
+  set height [expr {($y2 - $y1) * $scale}]
+  # kept between the macro columns, taller where that makes it narrower
+  set west [expr {[$core xMin] / double($dbu)}]
+  set east [expr {[$core xMax] / double($dbu)}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
+        set west [expr {max($west, [$box xMax] / double($dbu) + $macro_halo_x)}]
+      } else {
+        set east [expr {min($east, [$box xMin] / double($dbu) - $macro_halo_x)}]
+      }
+    }
+  }
+  if {$width > $east - $west} {
+    set height [expr {$height * $width / ($east - $west)}]
+    set width [expr {$east - $west}]
+  }
+  set x1 [expr {min(max($west, $centre_x - $width / 2), $east - $width)}]
+  set y1 [expr {max([$core yMin] / double($dbu), $centre_y - $height / 2)}]
+  set y1 [expr {min($y1, [$core yMax] / double($dbu) - $height)}]
+  set columns [expr {[llength $centres] / $gradient_tile_rows}]
+  set tile_width [expr {$width / $columns}]
+  set tile_height [expr {$height / $gradient_tile_rows}]
+  puts [format "gradient tiles: %d x %d in %.0f %.0f %.0f %.0f, %.0f um2 of cells" $columns $gradient_tile_rows \
+    $x1 $y1 [expr {$x1 + $width}] [expr {$y1 + $height}] $area]
+  set ordered [lsort -real -index 2 $centres]
+  for {set row 0} {$row < $gradient_tile_rows} {incr row} {
+    set members [lsort -real -index 1 [lrange $ordered [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]]]
+    for {set column 0} {$column < $columns} {incr column} {
+      set direction [lindex $members $column 0]
+      set region [odb::dbRegion_create $block gradient_direction_$direction]
+      odb::dbBox_create $region [expr {round(($x1 + $column * $tile_width) * $dbu)}] \
+        [expr {round(($y1 + $row * $tile_height) * $dbu)}] [expr {round(($x1 + ($column + 1) * $tile_width) * $dbu)}] \
+        [expr {round(($y1 + ($row + 1) * $tile_height) * $dbu)}]
+      set group [odb::dbGroup_create $region gradient_direction_$direction]
+      foreach inst [dict get $groups $direction] {
+        $group addInst $inst
+      }
+      lappend direction_regions $region $group
+    }
+  }
+}
+
 # timing- and routability-driven placement with the chains in; the gradient's
 # wires crowd the open corner of the east column, which the router then overflows
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+# the tiles guide the global placer alone: legalization would take them as
+# fences that shut out every other cell
+foreach {region group} $direction_regions {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 # the cap is for the global placer alone, since legalization takes it as a
 # hard blockage
 odb::dbBlockage_destroy $pocket

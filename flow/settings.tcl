@@ -114,6 +114,10 @@ set place_density 0.70
 set pocket_density 60
 set place_seed 1
 set loop_registers {u_stabilizer.stab_out_code*}
+# the gradient's directions placed in tiles, in so many rows (0 for none),
+# at this share of cell area in each tile
+set gradient_tile_rows [expr {[info exists ::env(GRADIENT_TILE_ROWS)] ? $::env(GRADIENT_TILE_ROWS) : 0}]
+set gradient_tile_density 0.5
 
 # spare cells, a cluster of every kind at each site, flops left free of
 # dont_touch because the clock tree builder stops on a fixed flop
