@@ -16,3 +16,14 @@ release_1_1,2026-12-26,4abf03d,GDS and sign-off,0.388,0.000,0.102,0,27,1864886
 density_fill_own,2026-12-26,c6a39ec,fill and DRC,,,,,1,
 density_fill_critical_wires,2026-12-26,5449f25,fill,,,,,,
 release_1_2,2026-12-26,9cb7a30,GDS and sign-off,0.388,0.000,0.102,0,1,1864886
+grade151_trial,2026-12-26,caacc85,clock trees,0.008,0.000,0.080,3,,
+grade151_trial_route,2026-12-26,631b1c5,detailed route,-0.030,-0.046,0.058,0,0,
+grade151_sram_lead,2026-12-26,581883e,detailed route,-0.034,-0.135,0.074,0,0,
+grade151_slew_limit,2026-12-26,10f014c,detailed route,0.055,0.000,0.087,0,0,
+grade151_regions,2026-12-26,,clock trees,0.006,0.000,0.100,2,,
+grade151_tiles,2026-12-26,d532747,global route,-0.589,-30.210,0.089,631,,
+grade151_spare_clusters,2026-12-26,10f014c,detailed route,0.199,0.000,0.082,0,0,
+grade151_synthesis_constraints,2026-12-26,60f10c1,detailed route,0.263,0.000,0.072,0,0,
+grade151_ready_inputs,2026-12-26,f75ca00,global route,0.258,0.000,0.098,1,,
+grade151_router_rounds,2026-12-26,30fb588,detailed route,0.268,0.000,0.064,0,0,
+grade126_router_rounds,2026-12-26,30fb588,detailed route,0.461,0.000,0.072,0,0,
