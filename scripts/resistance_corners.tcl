@@ -89,6 +89,10 @@ if {[info exists ::env(RESISTANCE_BASELINE)]} {
     set longest {"" 0 ""}
     set seen {}
     foreach pin [lrange $pins [expr {$last_clock + 1}] end] {
+      # a port's own pin has no net of the block's to name
+      if {[get_property $pin is_port]} {
+        continue
+      }
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq "" || [get_full_name $net] in $seen} {
         continue
