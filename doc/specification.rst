@@ -7,6 +7,9 @@ end at two pixels per cycle and returns full RGB at the same rate, which is
 1080p100 on the sensor's 2,240 x 1,125 raster with a 126 MHz pixel clock. It is
 one flat block, ``aloe_dms``, on IHP SG13G2, with 15 single-port SRAM macros
 from the current memory release and no instance of the withdrawn 512x64 macro.
+A second speed grade of the same RTL and outline runs at 151.2 MHz for
+1080p120 on the same raster. Everything in this specification holds for both
+grades, and the cycle counts are the same.
 
 Ports, protocols, registers and resets are specified in the Aloe-DMS interface
 specification, and the outline, pins and power grid in the Aloe-DMS floorplan.
@@ -373,7 +376,7 @@ Throughput
 ----------
 
 At 126 MHz and two pixels a cycle the engine carries 252 Mpixel/s, the sensor's
-full rate. A 1,920-pixel row takes 960 beats of the raster's 1,120 cycles, and
+full rate at 1080p100, and at 151.2 MHz it carries 302.4 Mpixel/s (1080p120). A 1,920-pixel row takes 960 beats of the raster's 1,120 cycles, and
 the 45 blanking rows leave room for the three flush rows.
 
 Memories
