@@ -32,9 +32,11 @@ if {[find_timing_paths -path_delay max -corner slow -group_path_count 1] eq {}} 
 }
 
 # launch clock and data nets of the setup paths under the slack limit, with
-# the worst slack through each
+# the worst slack through each; the limit follows the worst slack up, so that
+# a layout with more margin still keeps its nearest paths clear
+set slack_limit [expr {max($fill_critical_slack, [sta::worst_slack -max] + $fill_critical_window)}]
 set path_ends [find_timing_paths -path_delay max -corner slow -sort_by_slack \
-  -group_path_count 100000 -endpoint_path_count 1 -slack_max $fill_critical_slack]
+  -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_limit]
 foreach path_end $path_ends {
   set slack [sta::time_sta_ui [$path_end slack]]
   foreach pin [[$path_end path] pins] {
@@ -86,4 +88,4 @@ foreach name [lsort [array names worst]] {
 }
 close $wires
 file rename -force $fill_dir/critical_wires.txt.next $fill_dir/critical_wires.txt
-puts "critical nets: [array size worst] nets on [llength $path_ends] setup endpoints under $fill_critical_slack ns, $segments wire segments"
+puts "critical nets: [array size worst] nets on [llength $path_ends] setup endpoints under [format %.3f $slack_limit] ns, $segments wire segments"

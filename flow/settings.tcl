@@ -211,6 +211,8 @@ set fill_cap_tile 50.0
 # layers above and below only metal right over or under a wire counts. The
 # margin over a wire must be at least half the fill spacing.
 set fill_critical_slack 0.45
+# and on paths within this much of the worst setup slack, where that is more
+set fill_critical_window 0.3
 set fill_metal_critical_space 1.68
 set fill_metal_critical_margin 0.5
 set fill_top_critical_space 8.2
