@@ -111,11 +111,34 @@ on Metal4, and none of them is near the worst slack. The worst setup slack
 loses 3.2 ps and the worst hold slack gains 0.4 ps, whose path was not
 examined. No endpoint fails at either corner.
 
-Results, 151.2 MHz grade
-------------------------
+Results, release 1.3
+--------------------
 
-To be added once the grade's layout is released
-(``make resistance-corners GRADE=aloe_dms_151mhz``).
+The same target ran on both grades' layouts of the release 1.3 candidate
+run (commit ``ca49318``, the 126 MHz layout sha256 484e48f60860 and the
+151.2 MHz layout sha256 3c496e2c5c07), with the port-pin fix of commit
+``1a2c779`` in the session script. The 151.2 MHz session first stopped on a
+most-moved endpoint whose path began at a port, which that fix mends.
+
+===========  =====  ======  ==========  ========  ==========  =======  =======
+Grade        Check  Corner  Resistance  WNS base  WNS scaled  Change   Failing
+===========  =====  ======  ==========  ========  ==========  =======  =======
+126 MHz      setup  slow    max/nom     0.5956    0.5930      -0.0026  0 and 0
+126 MHz      hold   fast    min/nom     0.1055    0.1036      -0.0019  0 and 0
+151.2 MHz    setup  slow    max/nom     0.3966    0.3938      -0.0028  0 and 0
+151.2 MHz    hold   fast    min/nom     0.1047    0.1049      +0.0002  0 and 0
+===========  =====  ======  ==========  ========  ==========  =======  =======
+
+At 151.2 MHz the setup endpoints that moved most are window registers
+(``u_window.window[213]`` and others, 15 to 16 ps) behind nets of 650 to
+730 um, and ``scan_out[7]`` (14 ps), all with more than 1.2 ns of slack.
+The hold endpoints that moved most are SRAM data inputs of the vector store
+and the green buffer (7 to 10 ps), which keep at least 0.34 ns. At 126 MHz
+the setup endpoints that moved most are ``u_map_buffer.place_y`` registers
+behind one net (22 to 24 ps, 1.3 ns of slack or more), and the hold
+endpoints are ``u_gradient.score_held`` registers (8 to 11 ps, 0.41 ns or
+more). No long wire lies on a path near the worst slack, so nothing was
+changed. No endpoint fails at either corner in either grade.
 
 Failing inputs
 --------------
