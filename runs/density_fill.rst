@@ -270,6 +270,51 @@ its extractor has no model of floating metal, while drawing the fill into the
 database as ground wires would make it part of the VSS net in the GDS and in
 LVS. The grounded measurement overstates a floating fill.
 
+Release 1.3
+-----------
+
+Release 1.3 builds two grades, both with a new layout. In the 126 MHz grade
+every setup path routed with more than +0.45 ns in the flow's extraction
+(+0.461 ns at worst), so the critical-wire list was empty, no wire was kept
+clear, and the fill cost 0.175 ns (``make fill-timing`` on the candidate run
+of commit ``ca49318``), 38% of the margin and over the quarter. The list now
+takes the nets on paths under 0.45 ns or within 0.3 ns of the worst slack,
+whichever limit is higher (commit ``8aaf1dd``). Both grades were filled again
+with it in a working build of each grade on that commit's flow:
+
+=================================  ==============  ==============
+Figure                             126 MHz         151.2 MHz
+=================================  ==============  ==============
+Slack limit of the list, ns        0.761           0.568
+Critical nets (endpoints)          5,153 (623)     5,084 (790)
+Worst setup slack unfilled, ns     +0.461          +0.268
+Worst setup slack filled, ns       +0.419          +0.323
+Change                             -0.043          +0.055
+Worst hold slack, fast, change     0.000           +0.004
+=================================  ==============  ==============
+
+At 126 MHz the fill costs 9% of the margin. At 151.2 MHz the worst setup
+path is an SRAM read into ``u_line_buffer.capture[168]``, and the fill loads
+the capture registers' clock nets (up to 28% more wire capacitance on a
+subtree) more than the read's data net, so the path gains. With the limit of
+0.45 ns alone (1,024 nets) it gained +0.050 ns. The density of both grades
+with the wider keep-away, by ``make density-report``:
+
+=========  =============  =============
+Layer      126 MHz        151.2 MHz
+=========  =============  =============
+Metal1     36.7 (35.4)    36.9 (35.9)
+Metal2     36.3 (30.1)    36.1 (29.6)
+Metal3     37.6 (30.5)    38.0 (31.3)
+Metal4     42.4 (33.9)    41.9 (31.9)
+Metal5     40.3 (27.3)    39.6 (27.3)
+TopMetal1  40.1 (34.8)    39.2 (32.8)
+=========  =============  =============
+
+The figures are global percentages with the worst 800 um window in brackets.
+Every global minimum of Metal1 to TopMetal1 and every window minimum holds,
+with Metal2 closest at 1.1 to 1.3 points over 35%.
+
 Earlier attempts
 ----------------
 
