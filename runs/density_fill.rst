@@ -297,7 +297,7 @@ At 126 MHz the fill costs 9% of the margin. At 151.2 MHz the worst setup
 path is an SRAM read into ``u_line_buffer.capture[168]``, and the fill loads
 the capture registers' clock nets (up to 28% more wire capacitance on a
 subtree) more than the read's data net, so the path gains. With the limit of
-0.45 ns alone (1,024 nets) it gained +0.050 ns. The density of both grades
+0.45 ns alone (1,024 nets, in the candidate run) it gained +0.050 ns. The density of both grades
 with the wider keep-away, by ``make density-report``:
 
 =========  =============  =============
