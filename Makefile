@@ -141,13 +141,14 @@ define run_steps
 	echo "all steps passed"
 endef
 
-# the steps of $(1) for every grade side by side, each into a log of its own
-# that is shown once all have ended
+# the steps that $(1) names for every grade side by side ($(1)_GRADE where a
+# grade has its own), each into a log of its own that is shown once all have
+# ended
 GRADE_LOGS := build/grades
 define run_grades
 	@mkdir -p $(GRADE_LOGS); \
 	for grade in $(GRADES); do \
-	  { $(MAKE) --no-print-directory GRADE=$$grade grade-steps GRADE_STEPS='$(1)' > $(GRADE_LOGS)/$$grade.log 2>&1; \
+	  { $(MAKE) --no-print-directory GRADE=$$grade grade-steps STEP_SET=$(1) > $(GRADE_LOGS)/$$grade.log 2>&1; \
 	    echo $$? > $(GRADE_LOGS)/$$grade.status; } & \
 	done; \
 	wait; \
@@ -161,7 +162,7 @@ endef
 
 .PHONY: grade-steps
 grade-steps:
-	$(call run_steps,$(GRADE_STEPS))
+	$(call run_steps,$(or $($(STEP_SET)_$(GRADE)),$($(STEP_SET))))
 
 # the direction tables in the rtl and the documents, and each grade's design
 # description, against their generators
@@ -175,6 +176,10 @@ LAYOUT_TEST_TARGET ?= views
 SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
 COMMON_TEST_STEPS := check-generated signoff-bench register-checks signoff-mutants
 GRADE_TEST_STEPS := synth $(LAYOUT_TEST_TARGET) eqcheck early check-macros check-tm2 scan-sim xcheck signoff-layout
+# both grades in full took 38 minutes, so CI takes the 151.2 MHz grade in full
+# and of the 126 MHz grade, which make signoff covers, only the abstract that
+# the faster grade's is held to
+GRADE_TEST_STEPS_aloe_dms := synth $(LAYOUT_TEST_TARGET)
 LAST_TEST_STEPS := check-floorplan-grades check-floorplan-cases check-fill-cases
 # the metal fill and the kit's decks are left to make signoff, so the views and
 # the TopMetal2 check here take the unfilled gds, which the fill never changes
@@ -193,7 +198,7 @@ test-common:
 	$(call run_steps,$(COMMON_TEST_STEPS))
 
 test-grades:
-	$(call run_grades,$(GRADE_TEST_STEPS))
+	$(call run_grades,GRADE_TEST_STEPS)
 
 test-last:
 	$(call run_steps,$(LAST_TEST_STEPS))
@@ -228,7 +233,7 @@ signoff:
 
 .PHONY: signoff-layouts signoff-checks
 signoff-layouts:
-	$(call run_grades,$(SIGNOFF_LAYOUT_STEPS))
+	$(call run_grades,SIGNOFF_LAYOUT_STEPS)
 
 signoff-checks:
 	$(call run_steps,$(SIGNOFF_STEPS))
