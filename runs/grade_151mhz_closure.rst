@@ -28,8 +28,8 @@ slew limit              10f014c  +0.172       +0.055     0.6 ns data transitions
 regions by direction    none     +0.006       not run    overlapping region per direction
 tiles by direction      d532747  -0.589       overflow   3 x 4 tiles over the gradient's area
 spare clusters          10f014c  +0.022       +0.199     gaps sought after the last pass
-synthesis effort high   none     same netlist not run    synthesis kept its medium build
-synthesis goal speed    none     estimate     not run    no gain by synthesis's estimate
+synthesis effort high   none     not run      not run    same netlist: synthesis kept its medium build
+synthesis goal speed    none     not run      not run    no gain by synthesis's estimate
 synthesis constraints   60f10c1  +0.047       +0.263     lead and layout margin in synthesis
 ready inputs            f75ca00  +0.258       overflow   one select per register for each ready
 router rounds, Metal2   30fb588  +0.133       +0.268     100 rounds, Metal2 reserve 0.3

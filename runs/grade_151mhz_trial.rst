@@ -26,31 +26,31 @@ By class
 
 Worst setup slack in ns, with the count of failing endpoints in brackets:
 
-=============================  ==============  ===============  ==============
-Class                          Placed, ideal   Tree, no repair  After repair
-=============================  ==============  ===============  ==============
-stage ``u_gradient``           -0.596 (435)    -0.861 (1,607)   +0.117
-stage ``u_green``              -0.620 (241)    -0.858 (313)     +0.056
-stage ``u_color_difference``   +0.118          -0.018 (2)       +0.333
-stage ``u_stabilizer``         -0.347 (51)     -0.487 (54)      +0.285
-stage ``u_output``             +0.367          +0.265           +0.434
-stage ``u_window``             +0.043          -0.290 (6)       +0.444
-stage ``u_line_buffer``        -0.263 (11)     -0.593 (36)      +0.432
-stage ``u_map_buffer``         -0.369 (8)      -0.618 (13)      +0.357
-stage ``u_vector_store``       +0.091          -0.805 (111)     +0.466
-SRAM reads                     -1.133 (462)    -0.226 (22)      +0.008
-SRAM inputs                    +2.954          +1.578           +1.674
-stabilizer loop                +1.331          +1.301           +1.396
-``rgb_ready``                  -0.171 (3)      -1.115 (44)      +0.344
-``map_out_ready``              -0.237 (2)      -0.557 (5)       +0.401
-raw inputs / output            +2.539 / +2.028 +2.065 / +1.658  +1.730 / +1.668
-vector inputs / output         +2.161 / +1.974 +1.901 / +1.575  +1.348 / +1.574
-map in inputs / output         +1.313 / +1.114 +1.061 / +0.699  +1.001 / +0.700
-map out output                 +1.157          +0.802           +0.800
-RGB outputs                    +2.093          +1.844           +1.849
-register port in / out         +5.928 / +10.04 +5.939 / +9.954  +5.900 / +9.955
-crossings                      +4.896          +4.890           +4.890
-=============================  ==============  ===============  ==============
+=============================  =================  =================  =================
+Class                          Placed, ideal      Tree, no repair    After repair
+=============================  =================  =================  =================
+stage ``u_gradient``           -0.596 (435)       -0.861 (1,607)     +0.117
+stage ``u_green``              -0.620 (241)       -0.858 (313)       +0.056
+stage ``u_color_difference``   +0.118             -0.018 (2)         +0.333
+stage ``u_stabilizer``         -0.347 (51)        -0.487 (54)        +0.285
+stage ``u_output``             +0.367             +0.265             +0.434
+stage ``u_window``             +0.043             -0.290 (6)         +0.444
+stage ``u_line_buffer``        -0.263 (11)        -0.593 (36)        +0.432
+stage ``u_map_buffer``         -0.369 (8)         -0.618 (13)        +0.357
+stage ``u_vector_store``       +0.091             -0.805 (111)       +0.466
+SRAM reads                     -1.133 (462)       -0.226 (22)        +0.008
+SRAM inputs                    +2.954             +1.578             +1.674
+stabilizer loop                +1.331             +1.301             +1.396
+``rgb_ready``                  -0.171 (3)         -1.115 (44)        +0.344
+``map_out_ready``              -0.237 (2)         -0.557 (5)         +0.401
+raw inputs / output            +2.539 / +2.028    +2.065 / +1.658    +1.730 / +1.668
+vector inputs / output         +2.161 / +1.974    +1.901 / +1.575    +1.348 / +1.574
+map in inputs / output         +1.313 / +1.114    +1.061 / +0.699    +1.001 / +0.700
+map out output                 +1.157             +0.802             +0.800
+RGB outputs                    +2.093             +1.844             +1.849
+register port in / out         +5.928 / +10.042   +5.939 / +9.954    +5.900 / +9.955
+crossings                      +4.896             +4.890             +4.890
+=============================  =================  =================  =================
 
 Hold at the fast corner after the clock tree stage was +0.080 ns (its repair
 aims at 0.1 ns), with 2,066 hold buffers. Shift met setup by 4.89 ns and hold

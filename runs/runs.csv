@@ -27,3 +27,9 @@ grade151_synthesis_constraints,2026-12-26,60f10c1,detailed route,0.263,0.000,0.0
 grade151_ready_inputs,2026-12-26,f75ca00,global route,0.258,0.000,0.098,1,,
 grade151_router_rounds,2026-12-26,30fb588,detailed route,0.268,0.000,0.064,0,0,
 grade126_router_rounds,2026-12-26,30fb588,detailed route,0.461,0.000,0.072,0,0,
+release_1_3_candidate_126,2026-12-26,ca49318,GDS and sign-off,0.596,0.000,0.106,0,1,1928693
+release_1_3_candidate_151,2026-12-26,ca49318,sign-off stopped in drc,0.397,0.000,0.105,0,,1959752
+grade126_fill_keepaway,2026-12-26,8aaf1dd,fill,0.419,0.000,0.072,,,
+grade151_fill_keepaway,2026-12-26,8aaf1dd,fill,0.323,0.000,0.069,,,
+release_1_3_126,2026-12-26,9503d3d,GDS and sign-off,0.596,0.000,0.106,0,1,1928693
+release_1_3_151,2026-12-26,9503d3d,GDS and sign-off,0.397,0.000,0.105,0,1,1959752
