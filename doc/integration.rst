@@ -8,11 +8,47 @@ The ports, protocols and registers are in the Aloe-DMS interface
 specification, the outline, pins and grid in the Aloe-DMS floorplan, and the
 macros in the Aloe-DMS memory map.
 
+Speed grades
+------------
+
+The block comes in two grades, built from the same RTL, floorplan and flow:
+``aloe_dms`` with a 126 MHz pixel clock (7.936 ns) and ``aloe_dms_151mhz``
+with 151.2 MHz (6.613 ns). The chip can take either one's views in place of
+the other's. The top module is ``aloe_dms`` in both, and the ports, pin
+places, layers and shapes, the outline, the macro places and orientations,
+the supply straps and pins, the latency and the cycle behaviour at every port
+are the same. The floorplan check holds the 151.2 MHz grade's abstract to the
+126 MHz grade's, size and every pin's place, layer and shape, and fails on a
+single moved pin (``tests/cases/lef_moved_pin.py``).
+
+What differs is everything inside the outline that timing shaped: the cells,
+their places, the clock trees and the routes. The chip must use each grade's
+own Liberty, SPEF and netlist, and never mix views of the two grades.
+
+========================================  ==================  ==================
+Figure (release 1.3 sign-off runs)        126 MHz             151.2 MHz
+========================================  ==================  ==================
+``pix_clk`` period in the views           7.936 ns            6.613 ns
+Synthesized cells                         83,212              85,477
+Power, typical corner, workload           112.6 mW            160.0 mW
+Static IR drop                            0.048%              0.066%
+``pix_clk`` mean insertion, slow / fast   2.307 / 0.990 ns    2.347 / 0.990 ns
+``reg_clk`` mean insertion, slow / fast   0.931 / 0.399 ns    0.893 / 0.394 ns
+SRAM read lead, slow / fast               1.29-1.31 / 0.48    1.29-1.33 / 0.49
+                                          to 0.50 ns          to 0.51 ns
+========================================  ==================  ==================
+
+The SRAM read's lead is made on the capture side, by buffers ahead of each
+memory unit's capture clock gate, so the register tree and the output port
+registers keep their arrival in both grades. Each grade's views are written
+into its own build folder, ``build/layout/views`` and
+``build/aloe_dms_151mhz/layout/views``.
+
 Views
 -----
 
 ``make views`` builds every view from the final routed database into
-``build/layout/views``. None of them is kept in the repository.
+``$(BUILD)/layout/views``. None of them is kept in the repository.
 
 ==================================  ===================================================
 File                                Contents
@@ -89,29 +125,28 @@ Clocks and resets
 =========  ==============  ==================================================
 Clock      Frequency       Notes
 =========  ==============  ==================================================
-pix_clk    126 MHz         from the fabric's clock, balanced to the fabric's
-                           registers that drive and take the streams
+pix_clk    126 MHz or      by grade, from the fabric's clock, balanced to the
+           151.2 MHz       fabric's registers that drive and take the streams
 reg_clk    50 MHz          asynchronous to ``pix_clk``
 shift      20 MHz          on both clock pins in scan shift
 =========  ==============  ==================================================
 
 The block's clock trees start at its pins. The Liberty models give each port's
 timing from the clock pin, so the chip's tree can balance the block against
-the fabric. The insertion delays from each clock pin, from the sign-off run
-of release 1.1 (commit ``4abf03d``), are the same in both modes:
+the fabric. The mean insertion delays from each clock pin, from the sign-off
+runs of release 1.3 (commit ``9503d3d``), are the same in both modes:
 
-==================================  =====================  =====================
-Sinks                               Slow, ns               Fast, ns
-                                    min / mean / max       min / mean / max
-==================================  =====================  =====================
-``pix_clk``, 15,609 registers       2.237 / 2.322 / 2.426  0.978 / 1.019 / 1.063
-``pix_clk``, 15 SRAM ``A_CLK``      1.064 / 1.084 / 1.095  0.482 / 0.490 / 0.495
-``reg_clk``, 311 registers          0.937 / 0.945 / 0.950  0.401 / 0.406 / 0.412
-==================================  =====================  =====================
+==================================  =================  =================
+Sinks, slow / fast, ns              126 MHz            151.2 MHz
+==================================  =================  =================
+``pix_clk`` registers, mean         2.307 / 0.990      2.347 / 0.990
+``pix_clk`` registers, skew, slow   0.584              0.549
+``reg_clk`` registers, mean         0.931 / 0.399      0.893 / 0.394
+==================================  =================  =================
 
-The register skew is 0.189 ns at the slow corner and 0.084 ns at the fast one.
 The SRAMs are clocked ahead of the registers on purpose, which covers their
-input hold. The chip balances its tree to the mean register arrival, to which
+input hold, and the registers that capture their reads are clocked later than
+the rest, which gives the read its lead. The skew above counts them. The chip balances its tree to the mean register arrival, to which
 the port budgets below are counted. The spare flops are on no tree. Both resets are asynchronous inputs, synchronized inside. Each
 must be held low for at least 100 ns. A reset of one domain alone does what
 the interface specification says, and neither domain needs the other to be

@@ -1,6 +1,73 @@
 Aloe-DMS release notes
 ======================
 
+Version 1.3
+-----------
+
+Version 1.3 adds a 151.2 MHz speed grade (``aloe_dms_151mhz``, 1080p120 on
+the same raster) beside the 126 MHz grade. Both are built from one RTL,
+floorplan and flow, and either can stand in for the other on the chip: the
+same ports, pin places, outline, macro places, supply pins, latency and cycle
+behaviour. The RTL changed for the faster grade, so the 126 MHz grade was
+rebuilt and signed off again.
+
+Release 1.3 is commit ``9503d3d``. ``make signoff`` on a clean checkout of it
+built both grades side by side and gave ``SIGNOFF OPEN`` for each, with TM2.c
+as the only failing rule, which ``signoff/pending`` lists under each level,
+and every own check passed beside them (``runs/release_1_3.rst``). CI passed on a fresh clone of commit ``d3f148e`` (the same build with the grade's records) with both grades in full, in 37 min 55 s, and now takes the 126 MHz grade only to its abstract. Later commits change documents and records, and the CI's split of grade steps.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+- RTL: ``rgb_ready`` and ``map_out_ready`` each drive one select per register,
+  between two values that do not depend on them, and no clock gate enable.
+  Every arriving RGB beat is written into the output queue, the output data
+  registers open while a beat or word waits, and the input stage takes the
+  credit from ``rgb_valid`` and ``rgb_ready``. Port behaviour, latency and
+  output are unchanged, and a second assertion checks that no live queue
+  slot is written.
+- The SRAM read's lead is a designed figure of the clock tree stage: at least
+  1.25 ns at slow with derates, from the latest macro clock pin to the
+  earliest capture register, made by buffers ahead of each memory unit's
+  capture clock gate, with a 0.15 ns slew limit at the macros' clock pins.
+- Every repair keeps data transitions under 0.6 ns.
+- Synthesis reads its own constraints beside the mode's: the tree's lead at
+  the macros and 0.35 ns more setup uncertainty for the layout.
+- The global router gets 100 rounds against overflow, and Metal2 keeps a pin
+  access reserve of 0.3 (was 0.35).
+- The fill keeps clear of the nets on paths within 0.3 ns of the worst setup
+  slack as well as those under 0.45 ns.
+- Spare clusters are sought once the last placement pass has run, from where
+  legalization put them, and tie cells are left out of their reach.
+- ``make test`` and ``make signoff`` run both grades. New targets:
+  ``timing-classes``, ``gradient-picture``, ``resistance-corners``. The
+  floorplan check holds the 151.2 MHz grade's abstract to the 126 MHz
+  grade's.
+- New records: the grade's trial at 6.613 ns and its closure, its timing
+  paths and clock trees, and the resistance corners of both grades.
+
+Figures
+~~~~~~~
+
+=============================  ==============  ==============
+Figure                         126 MHz         151.2 MHz
+=============================  ==============  ==============
+Setup at slow                  +0.596 ns       +0.397 ns
+Hold at fast                   +0.106 ns       +0.105 ns
+Power, typical, workload       112.6 mW        160.0 mW
+Static IR drop                 0.048%          0.066%
+Synthesized cells              83,212          85,477
+=============================  ==============  ==============
+
+Open items
+~~~~~~~~~~
+
+- TM2.c (TopMetal2, 0% of 25%) stands in ``signoff/pending`` for both
+  grades, so sign-off ends open, not passed.
+- The open items of 1.2 stand. The README lists those that 1.3 adds: the
+  port skew of the line buffer's capture registers, the power of the faster
+  grade and a second draw of mutants under the bar.
+
 Version 1.2
 -----------
 
