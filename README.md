@@ -52,7 +52,10 @@ Figures are from the sign-off runs of release 1.3 (sign-off 1.6d,
 `make signoff` on a clean checkout of commit `9503d3d`, `runs/release_1_3.rst`)
 and from the testbench runs they made. Timing is with extracted parasitics,
 5% derates and the locked uncertainties, at the slow corner (1.08 V, 125 C)
-for setup and the fast corner (1.32 V, -40 C) for hold.
+for setup and the fast corner (1.32 V, -40 C) for hold. The SRAM read's lead
+is the clock tree stage's own figure, and the density windows come from
+`make density-report` on builds of the same flow (`runs/density_fill.rst`),
+whose global densities equal those of the release run's density deck.
 
 | Target | Required | 126 MHz grade | 151.2 MHz grade |
 |---|---|---|---|
