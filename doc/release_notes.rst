@@ -14,7 +14,7 @@ rebuilt and signed off again.
 Release 1.3 is commit ``9503d3d``. ``make signoff`` on a clean checkout of it
 built both grades side by side and gave ``SIGNOFF OPEN`` for each, with TM2.c
 as the only failing rule, which ``signoff/pending`` lists under each level,
-and every own check passed beside them (``runs/release_1_3.rst``). CI passed on a fresh clone of commit ``d3f148e`` (the same build with the grade's records) with both grades in full, in 37 min 55 s, and now takes the 126 MHz grade only to its abstract. Later commits change documents and records, and the CI's split of grade steps.
+and every own check passed beside them (``runs/release_1_3.rst``). CI passed on a fresh clone of commit ``d3f148e`` (the same build with the grade's records) with both grades in full, in 37 min 55 s, and now takes the 126 MHz grade only to its abstract, with which a fresh clone of ``414a812`` passed in 32 min 29 s. Later commits change documents and records, and the CI's split of grade steps.
 
 Changes from 1.2
 ~~~~~~~~~~~~~~~~

@@ -110,6 +110,9 @@ every step passed in 37 min 55 s: the grade-free checks in 7 minutes, then
 both grades side by side, in which the two equivalence proofs took 18
 minutes. CI therefore takes the 126 MHz grade only to its abstract now, and
 ``make signoff`` covers it in full.
+With that split a fresh clone of commit ``414a812`` passed the CI test in
+32 min 29 s with nothing else running, the 151.2 MHz grade's equivalence
+proof taking 14 minutes of it.
 
 Not checked: the insides of the SRAM macros (black boxes to DRC and LVS),
 gate-level simulation with delays, the fill in the extracted parasitics (its
