@@ -12,7 +12,8 @@ endef
 
 define run_equivalence
 	TOP=$(DESIGN) RTL_FILES='$(RTL_FILES)' LIBS='$(SLOW_LIB_FILES)' PARAMETERS='$(TOP_PARAMETERS)' \
-	THREADS=$(THREADS) BUDGET=$(EQUIVALENCE_BUDGET) tools/eqcheck.sh $(EQUIVALENCE_DIR)/job $(1) $(2)
+	THREADS=$(THREADS) BUDGET=$(EQUIVALENCE_BUDGET) STEPS='$(EQUIVALENCE_STEPS)' \
+	tools/eqcheck.sh $(EQUIVALENCE_DIR)/job $(1) $(2) $(3)
 endef
 
 define run_bench
