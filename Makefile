@@ -90,20 +90,41 @@ directions:
 	    $$(awk '$$1 == "cells" { print $$2 }' $(BUILD)/directions/$$value/counts.txt); \
 	done
 
-# equivalence of the last netlist with the rtl
+# equivalence of the last netlist with the rtl, in two steps: the rtl against
+# the synthesized netlist, then that against the last netlist register by
+# register; the direct proof took 12 to 18 minutes and once ran out of its
+# 30, the two steps about two
 EQUIVALENCE_NETLIST ?= $(lastword $(NETLIST) $(wildcard $(LAST_NETLIST) $(FINAL_NETLIST)))
 EQUIVALENCE_HINTS ?= $(SYNTH_DIR)/hints
-EQUIVALENCE_DIR := $(BUILD)/eqcheck
+EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
 EQUIVALENCE_BUDGET := 1800
+EQUIVALENCE_STEPS ?= rtl layout
 eqcheck: $(EQUIVALENCE_DIR)/proved
 
 $(EQUIVALENCE_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(EQUIVALENCE_NETLIST) $(RTL_FILES) $(SLOW_LIB_FILES) tools/eqcheck.sh tools/eqcheck_job.yaml tools/inner_port.tcl,$(EQUIVALENCE_NETLIST) $(TOP_PARAMETERS))
+	$(call content_stamp,$(NETLIST) $(EQUIVALENCE_NETLIST) $(RTL_FILES) $(SLOW_LIB_FILES) tools/eqcheck.sh \
+	  tools/eqcheck_job.yaml tools/eqcheck_layout_job.yaml tools/inner_port.tcl tools/tools.mk,$(EQUIVALENCE_NETLIST) $(TOP_PARAMETERS) $(EQUIVALENCE_STEPS))
 
-$(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_DIR)/inputs.sha256 $(EQUIVALENCE_NETLIST)
+$(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_DIR)/inputs.sha256 $(NETLIST) $(EQUIVALENCE_NETLIST)
 	rm -f $@
-	$(call run_equivalence,$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_HINTS))
+	$(call run_equivalence,$(NETLIST),$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_HINTS))
 	touch $@
+
+# the second step on a copy of the last netlist with one gate changed, which
+# must end as not equivalent
+EQUIVALENCE_CASE_DIR := $(BUILD)/eqcheck_case
+
+.PHONY: eqcheck-case
+eqcheck-case:
+	@mkdir -p $(EQUIVALENCE_CASE_DIR)
+	python3 tests/cases/swap_netlist_gate.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_CASE_DIR)/netlist.v
+	@if $(MAKE) --no-print-directory eqcheck EQUIVALENCE_NETLIST=$(EQUIVALENCE_CASE_DIR)/netlist.v \
+	  EQUIVALENCE_DIR=$(EQUIVALENCE_CASE_DIR)/proof EQUIVALENCE_STEPS=layout > $(EQUIVALENCE_CASE_DIR)/make.log 2>&1; then \
+	  echo "eqcheck-case: FAILED, the changed gate passed"; exit 1; \
+	fi
+	@grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIVALENCE_CASE_DIR)/proof/job/layout/run.log || \
+	  { tail -n 5 $(EQUIVALENCE_CASE_DIR)/make.log; echo "eqcheck-case: FAILED, no difference found"; exit 1; }
+	@echo "eqcheck-case: the changed gate was caught"
 
 # testbench in the simulator, one run for each entry of the design description
 BENCH_DIR := $(BUILD)/bench
