@@ -196,11 +196,8 @@ check-generated:
 LAYOUT_TEST_TARGET ?= views
 SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
 COMMON_TEST_STEPS := check-generated signoff-bench register-checks signoff-mutants
-GRADE_TEST_STEPS := synth $(LAYOUT_TEST_TARGET) eqcheck early check-macros check-tm2 scan-sim xcheck signoff-layout
-# both grades in full took 38 minutes, so CI takes the 151.2 MHz grade in full
-# and of the 126 MHz grade, which make signoff covers, only the abstract that
-# the faster grade's is held to
-GRADE_TEST_STEPS_aloe_dms := synth $(LAYOUT_TEST_TARGET)
+GRADE_TEST_STEPS := synth $(LAYOUT_TEST_TARGET) eqcheck eqcheck-case early check-macros check-tm2 scan-sim xcheck \
+  signoff-layout
 LAST_TEST_STEPS := check-floorplan-grades check-floorplan-cases check-fill-cases
 # the metal fill and the kit's decks are left to make signoff, so the views and
 # the TopMetal2 check here take the unfilled gds, which the fill never changes
