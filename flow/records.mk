@@ -177,3 +177,12 @@ $(RESISTANCE_DIR)/corners.tsv: $(RESISTANCE_DIR)/spef_max.txt $(RESISTANCE_DIR)/
   $(RESISTANCE_DIR)/max_slow/summary.tsv $(RESISTANCE_DIR)/min_fast/summary.tsv scripts/resistance_corners.py
 	@rm -f $@
 	python3 scripts/resistance_corners.py table --dir $(RESISTANCE_DIR) --out $@
+
+# power of both grades by cell class, and the workload's toggles a cycle, from
+# their sign-off runs
+POWER_BASE_RUN ?= build/signoff/aloe_dms
+POWER_OTHER_RUN ?= build/signoff/aloe_dms_151mhz
+
+.PHONY: power-compare
+power-compare:
+	python3 scripts/power_compare.py --base $(POWER_BASE_RUN) --other $(POWER_OTHER_RUN)

@@ -104,9 +104,13 @@ whose global densities equal those of the release run's density deck.
   placement was tried in two forms and lost setup slack both times
   (`runs/grade_151mhz_closure.rst`). It is in the flow as an option, off.
 - The 151.2 MHz grade draws 160.0 mW, where the plan expected about 136 mW
-  (the 126 MHz grade's power times the clock ratio). The workload's energy is
-  19% higher than at 126 MHz, mostly in combinational and register power of
-  the faster netlist. The cause was not analysed beyond sign-off's breakdown.
+  (the 126 MHz grade's power times the clock ratio). The clock tree and the
+  SRAMs scale with the clock, and the 24.9 mW of excess is in the flip-flops,
+  logic and buffers. The two workload runs do not send the same image: the
+  pixel pipeline's registers toggle 1.5 to 1.8 times as often a cycle at
+  151.2 MHz, and `raw_data` 30% more, while the units fed from the DMA ports
+  toggle equally (`runs/power_grades.rst`). The faster grade's power on the
+  same image as the 126 MHz grade's was not measured.
 - The unique best direction on an edge is specified and checked for edges
   that rise over 2 pixels. Sharper edges are not held at D = 8 and 12 (the
   failing cases are in the specification).
@@ -196,6 +200,7 @@ Every layout and record target works on one grade, chosen by `GRADE`
 | `make density-report`, `make fill-timing` | density of every filled layer before and after fill, and the fill's effect on timing (`runs/density_fill.rst`) |
 | `make check-fill-cases` | the fill's bad cases, each of which must stop it |
 | `make rcx-ratios`, `make resistance-corners` | the kit's minimum and maximum extraction rules against their nominal (`runs/extraction_corners.rst`), and setup and hold with each layer's wire resistance scaled by their ratios (`runs/resistance_corners.rst`) |
+| `make power-compare` | both grades' power by cell class and the workload's toggles a cycle, from their sign-off runs (`runs/power_grades.rst`) |
 | `make records` | the limiting paths, clock insertion delays and hold buffers of the final layout from its sign-off run (`runs/timing_paths.rst`, `runs/clock_trees.rst`, and `_151mhz` for that grade) |
 | `make layout-picture`, `make spare-picture`, `make fill-picture` | the pictures above (`LAYOUT_PICTURE=doc/images/layout_151mhz.png` for the faster grade), one spare cluster with the Metal3 and Metal4 fill round it (`doc/images/layout_spares.png`, `layout_fill.png`), and the fill detail in the fill record |
 | `make directions` | trial synthesis at DIRECTIONS 4, 8 and 12 |
