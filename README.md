@@ -139,9 +139,11 @@ whose global densities equal those of the release run's density deck.
   20 ns have no common period. Every path between them is bounded by a
   maximum delay with no hold check, and sign-off's constrained and exceptions
   checks pass on the 151.2 MHz grade.
-- The timing-path and clock-tree records of the 126 MHz grade
-  (`runs/timing_paths.rst`, `runs/clock_trees.rst`) are of the release 1.1
-  layout and were not made again for 1.3. The 151.2 MHz grade has its own.
+- The flow holds data transitions to 0.6 ns in every repair, a limit of its
+  own that sign-off does not check. On sign-off's parasitics of the 126 MHz
+  grade at slow, 67 nets are above it (9 above 1.0 ns, none above 1.5 ns),
+  none on the worst setup path. They were not traced to their cause
+  (`runs/timing_paths.rst`).
 - The SRAM macros are black boxes to DRC and LVS, as the kit provides them.
 - The static IR figure assumes the chip grid of the integration notes
   (TopMetal2 straps every 200 um); the chip's own drop adds to it.
