@@ -215,7 +215,12 @@ Every layout and record target works on one grade, chosen by `GRADE`
 took 2 h 11 min in release 1.3.
 
 CI runs `make test` (`.ci/run`, which installs the packages that the scripts
-use) with an empty `HOME`. On a fresh clone of commit `d3f148e` (the build of release 1.3) it ran both grades in full and passed in 37 min 55 s, the first 12 minutes beside the end of the release run. That is over the 30 minutes that CI aims at, so CI now takes the 151.2 MHz grade in full and builds of the 126 MHz grade only synthesis and the views, for the abstract that the faster grade's is held to. `make signoff` covers the 126 MHz grade in full. On a fresh clone of commit `414a812` with that split and nothing else running, it passed in 32 min 29 s, in which the equivalence proof of the 151.2 MHz grade took 14 minutes. Of sign-off it runs the lock, design, bench,
+use) with an empty `HOME`. It takes both grades in full, side by side. On a
+fresh clone of commit `950c12b` with nothing else running it passed in
+19 min 46 s. The equivalence proof runs in two steps (`tools/README.rst`) and
+took 28 and 21 seconds for the two grades there. A single proof from the RTL to
+the routed netlist had taken 12 to 18 minutes a grade, and in one CI run it
+ran out of its 30-minute budget. Of sign-off it runs the lock, design, bench,
 coverage, mutant and layout checks (placement, macros, grid, routing, slack),
 and it leaves to `make signoff` the metal fill and sign-off's other checks:
 the kit's DRC, LVS and density decks, gate-level simulation, the logic and
