@@ -134,7 +134,8 @@ shift      20 MHz          on both clock pins in scan shift
 The block's clock trees start at its pins. The Liberty models give each port's
 timing from the clock pin, so the chip's tree can balance the block against
 the fabric. The mean insertion delays from each clock pin, from the sign-off
-runs of release 1.3 (commit ``9503d3d``), are the same in both modes:
+runs of release 1.3 (commits ``9503d3d`` and ``29c6785``, whose layouts are
+the same), are the same in both modes:
 
 ==================================  =================  =================
 Sinks, slow / fast, ns              126 MHz            151.2 MHz

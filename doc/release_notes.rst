@@ -11,10 +11,14 @@ same ports, pin places, outline, macro places, supply pins, latency and cycle
 behaviour. The RTL changed for the faster grade, so the 126 MHz grade was
 rebuilt and signed off again.
 
-Release 1.3 is commit ``9503d3d``. ``make signoff`` on a clean checkout of it
+Release 1.3 is commit ``29c6785``. ``make signoff`` on a clean checkout of it
 built both grades side by side and gave ``SIGNOFF OPEN`` for each, with TM2.c
 as the only failing rule, which ``signoff/pending`` lists under each level,
-and every own check passed beside them (``runs/release_1_3.rst``). CI passed on a fresh clone of commit ``d3f148e`` (the same build with the grade's records) with both grades in full, in 37 min 55 s, and now takes the 126 MHz grade only to its abstract, with which a fresh clone of ``414a812`` passed in 32 min 29 s. Later commits change documents and records, and the CI's split of grade steps.
+and every own check passed beside them (``runs/release_1_3.rst``). Its layouts
+are byte for byte those of an earlier run of the same flow on commit
+``9503d3d``. CI runs both grades in full and passed on a fresh clone of
+``950c12b``, the same build, in 19 min 46 s. Later commits change documents
+and records.
 
 Changes from 1.2
 ~~~~~~~~~~~~~~~~
@@ -43,8 +47,12 @@ Changes from 1.2
   ``timing-classes``, ``gradient-picture``, ``resistance-corners``. The
   floorplan check holds the 151.2 MHz grade's abstract to the 126 MHz
   grade's.
-- New records: the grade's trial at 6.613 ns and its closure, its timing
-  paths and clock trees, and the resistance corners of both grades.
+- Equivalence runs in two steps: the RTL against the synthesized netlist,
+  then that against the last netlist with registers paired by name
+  (``tools/README.rst``). The single proof had taken up to 30 minutes a grade.
+- New records: the grade's trial at 6.613 ns and its closure, the timing
+  paths and clock trees of both grades, the resistance corners of both
+  grades, and their power (``make power-compare``).
 
 Figures
 ~~~~~~~

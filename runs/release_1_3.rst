@@ -114,6 +114,45 @@ With that split a fresh clone of commit ``414a812`` passed the CI test in
 32 min 29 s with nothing else running, the 151.2 MHz grade's equivalence
 proof taking 14 minutes of it.
 
+A later CI run on commit ``5c6a897`` failed: the 151.2 MHz grade's
+equivalence proof, one job from the RTL to the routed netlist, ran out of its
+30-minute budget and ended with no answer (exit 2)::
+
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted 79 compare points are not decided
+
+The proof now runs in two steps, the RTL against the synthesized netlist and
+that against the last netlist with registers paired by name, which together
+took 21 to 28 seconds a grade (``tools/README.rst``). CI takes both grades in
+full again, and a fresh clone of commit ``950c12b`` passed it in 19 min 46 s
+with nothing else running.
+
+Second run, on commit ``29c6785``
+---------------------------------
+
+Because the equivalence step of ``make signoff`` changed, a clean checkout of
+commit ``29c6785`` ran ``make signoff`` again. It passed every step in
+1 h 33 min (5,595 s), 38 minutes less than the first run. The proofs took
+under a minute in place of about 18, and the drc checks took 2,295 and
+2,174 s in place of 2,718 and 2,656. Both grades ended as before::
+
+  == eqcheck 15:06:34
+  Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
+  Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ...
+  == signoff-all aloe_dms 15:07:06
+  OPEN  drc          3 of 4 items passed, 2295 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN aloe_dms (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+  == signoff-all aloe_dms_151mhz 15:45:32
+  OPEN  drc          3 of 4 items passed, 2174 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN aloe_dms_151mhz (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+  signoff steps passed
+
+In each grade drc failed on TM2.c alone, and every own check passed, as in
+the first run. The final DEF files are byte for byte those of the first run
+(sha256 484e48f60860 and 3c496e2c5c07), so the figures above stand for this
+commit too. Release 1.3 is declared on commit ``29c6785``.
+
 Not checked: the insides of the SRAM macros (black boxes to DRC and LVS),
 gate-level simulation with delays, the fill in the extracted parasitics (its
 effect is measured in the fill record, with the fill grounded), and the

@@ -28,7 +28,7 @@ The pictures show the final layouts of the 126 MHz grade (left) and the
 151.2 MHz grade (right) of release 1.3.
 
 **126 MHz grade (`aloe_dms`): release 1.3, sign-off open on TM2.c alone.**
-`make signoff` on a clean checkout of commit `9503d3d` rebuilt both grades from
+`make signoff` on a clean checkout of commit `29c6785` rebuilt both grades from
 RTL to the filled GDS and gave `SIGNOFF OPEN` for this grade: 29 checks
 passed, and drc failed only on TM2.c, the global TopMetal2 minimum, which
 `signoff/pending` lists because TopMetal2 is the chip's layer
@@ -49,8 +49,10 @@ full.
 ## Targets and results
 
 Figures are from the sign-off runs of release 1.3 (sign-off 1.6d,
-`make signoff` on a clean checkout of commit `9503d3d`, `runs/release_1_3.rst`)
-and from the testbench runs they made. Timing is with extracted parasitics,
+`make signoff` on a clean checkout of commit `29c6785`, `runs/release_1_3.rst`)
+and from the testbench runs they made. That run's layouts are byte for byte
+those of the first release run, on commit `9503d3d`, from which the timing,
+clock and power records are made. Timing is with extracted parasitics,
 5% derates and the locked uncertainties, at the slow corner (1.08 V, 125 C)
 for setup and the fast corner (1.32 V, -40 C) for hold. The SRAM read's lead
 is the clock tree stage's own figure, and the density windows come from
@@ -78,7 +80,7 @@ whose global densities equal those of the release run's density deck.
 | Density, TopMetal1 | 25 to 70% over the die | 40.1% | 39.2% |
 | Density, TopMetal2 | 25 to 70% over the die | 0%, the chip's layer, pending | 0%, pending |
 | Spare cells | about 1 to 2% of the cell area, every cell within about 150 um of a full cluster | 112 clusters, 1.70%, farthest cell 137.2 um | 113 clusters, 1.69%, farthest cell 139.9 um |
-| Equivalence | final netlist equal to the RTL | proved, and final equal to synthesized by sign-off | the same |
+| Equivalence | final netlist equal to the RTL | proved in two steps, RTL to synthesized and synthesized to final, and final equal to synthesized by sign-off | the same |
 | Mutants, coverage | 85% and 70%; 90% of lines and branches | 93.3% and 95%; 99.8% of lines and branches | the same RTL and testbench |
 | Size | about 105,000 cells | 83,212 cells synthesized at DIRECTIONS = 12 | 85,477 cells |
 | Power | (no target) | 112.6 mW at the typical corner, workload activity | 160.0 mW |
@@ -157,7 +159,7 @@ whose global densities equal those of the release run's density deck.
 
 ## Release
 
-Release 1.3 is commit `9503d3d`, release 1.2 is commit `9cb7a30`, release 1.1 is
+Release 1.3 is commit `29c6785`, release 1.2 is commit `9cb7a30`, release 1.1 is
 commit `4abf03d` and release 1.0 is commit `7715531` (`doc/release_notes.rst`).
 Each stays buildable from its own commit (`git checkout`, then
 `make signoff`). Release 1.2 builds the 126 MHz grade alone, release 1.1 has
@@ -212,7 +214,7 @@ Every layout and record target works on one grade, chosen by `GRADE`
 
 `make signoff` runs one whole sign-off at a time, because one run of the
 126 MHz grade took up to about 30 GB of the machine's 47 GB. On 15 cores it
-took 2 h 11 min in release 1.3.
+took 1 h 33 min on the release 1.3 commit, most of it in the kit's DRC decks.
 
 CI runs `make test` (`.ci/run`, which installs the packages that the scripts
 use) with an empty `HOME`. It takes both grades in full, side by side. On a
