@@ -111,20 +111,20 @@ $(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_DIR)/inputs.sha256 $(NETLIST) $(EQUIVAL
 	touch $@
 
 # the second step on a copy of the last netlist with one gate changed, which
-# must end as not equivalent
-EQUIVALENCE_CASE_DIR := $(BUILD)/eqcheck_case
+# must end as not equivalent (exit code 1, not a proof that ran out of time)
+EQUIVALENCE_CASE_DIR := $(BUILD)/equivalence_case
 
-.PHONY: eqcheck-case
-eqcheck-case:
+.PHONY: equivalence-case
+equivalence-case:
 	@mkdir -p $(EQUIVALENCE_CASE_DIR)
 	python3 tests/cases/swap_netlist_gate.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_CASE_DIR)/netlist.v
 	@if $(MAKE) --no-print-directory eqcheck EQUIVALENCE_NETLIST=$(EQUIVALENCE_CASE_DIR)/netlist.v \
 	  EQUIVALENCE_DIR=$(EQUIVALENCE_CASE_DIR)/proof EQUIVALENCE_STEPS=layout > $(EQUIVALENCE_CASE_DIR)/make.log 2>&1; then \
-	  echo "eqcheck-case: FAILED, the changed gate passed"; exit 1; \
+	  echo "equivalence-case: FAILED, the changed gate passed"; exit 1; \
 	fi
-	@grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIVALENCE_CASE_DIR)/proof/job/layout/run.log || \
-	  { tail -n 5 $(EQUIVALENCE_CASE_DIR)/make.log; echo "eqcheck-case: FAILED, no difference found"; exit 1; }
-	@echo "eqcheck-case: the changed gate was caught"
+	@grep -qx 1 $(EQUIVALENCE_CASE_DIR)/proof/job/layout/status 2>/dev/null || \
+	  { tail -n 5 $(EQUIVALENCE_CASE_DIR)/make.log; echo "equivalence-case: FAILED, no difference found"; exit 1; }
+	@echo "equivalence-case: the changed gate was caught"
 
 # testbench in the simulator, one run for each entry of the design description
 BENCH_DIR := $(BUILD)/bench
@@ -196,7 +196,7 @@ check-generated:
 LAYOUT_TEST_TARGET ?= views
 SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
 COMMON_TEST_STEPS := check-generated signoff-bench register-checks signoff-mutants
-GRADE_TEST_STEPS := synth $(LAYOUT_TEST_TARGET) eqcheck eqcheck-case early check-macros check-tm2 scan-sim xcheck \
+GRADE_TEST_STEPS := synth $(LAYOUT_TEST_TARGET) eqcheck equivalence-case early check-macros check-tm2 scan-sim xcheck \
   signoff-layout
 LAST_TEST_STEPS := check-floorplan-grades check-floorplan-cases check-fill-cases
 # the metal fill and the kit's decks are left to make signoff, so the views and
