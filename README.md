@@ -196,7 +196,7 @@ Every layout and record target works on one grade, chosen by `GRADE`
 
 | Command | Result |
 |---|---|
-| `make test` | the CI test: the generated tables and design descriptions, sign-off's lock, design, bench, coverage and mutant checks, the register file's assertions, then for both grades side by side synthesis, the flow to the views (on the unfilled GDS) with their check, equivalence, the early sign-off check, the macro, TopMetal2, scan and X checks and sign-off's layout checks, then both grades' floorplan checks (the 151.2 MHz grade's abstract against the 126 MHz grade's) with their bad cases, and the fill's bad cases |
+| `make test` | the CI test: the generated tables and design descriptions, sign-off's lock, design, bench, coverage and mutant checks, the register file's assertions, then for both grades side by side synthesis, the flow to the views (on the unfilled GDS) with their check, equivalence and its bad case (`make equivalence-case`), the early sign-off check, the macro, TopMetal2, scan and X checks and sign-off's layout checks, then both grades' floorplan checks (the 151.2 MHz grade's abstract against the 126 MHz grade's) with their bad cases, and the fill's bad cases |
 | `make synth` | `$(BUILD)/synth/aloe_dms.v` |
 | `make views` | GDS, LEF, Liberty per corner and mode, netlist, SPEF per corner and SDC per mode in `$(BUILD)/layout/views/`, then their check (`doc/integration.rst`) |
 | `make timing-classes CLASS_DB=cts.odb` | setup and hold by class of path on a stage's database: stage paths by unit, SRAM reads and inputs, the stabilizer loop, each port group and ready input, and the SRAM read's lead (`runs/grade_151mhz_trial.rst`) |
