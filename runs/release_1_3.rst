@@ -124,7 +124,8 @@ The proof now runs in two steps, the RTL against the synthesized netlist and
 that against the last netlist with registers paired by name, which together
 took 21 to 28 seconds a grade (``tools/README.rst``). CI takes both grades in
 full again, and a fresh clone of commit ``950c12b`` passed it in 19 min 46 s
-with nothing else running.
+with nothing else running, as did one of ``3ffec48``, after the release, in
+20 min 14 s.
 
 Second run, on commit ``29c6785``
 ---------------------------------

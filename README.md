@@ -218,9 +218,10 @@ took 1 h 33 min on the release 1.3 commit, most of it in the kit's DRC decks.
 
 CI runs `make test` (`.ci/run`, which installs the packages that the scripts
 use) with an empty `HOME`. It takes both grades in full, side by side. On a
-fresh clone of commit `950c12b` with nothing else running it passed in
-19 min 46 s. The equivalence proof runs in two steps (`tools/README.rst`) and
-took 28 and 21 seconds for the two grades there. A single proof from the RTL to
+fresh clone of commit `3ffec48` with nothing else running it passed in
+20 min 14 s (19 min 46 s on `950c12b` before it). The equivalence proof runs
+in two steps (`tools/README.rst`) and took 24 and 19 seconds for the two
+grades there. A single proof from the RTL to
 the routed netlist had taken 12 to 18 minutes a grade, and in one CI run it
 ran out of its 30-minute budget. Of sign-off it runs the lock, design, bench,
 coverage, mutant and layout checks (placement, macros, grid, routing, slack),
