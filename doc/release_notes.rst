@@ -18,7 +18,8 @@ and every own check passed beside them (``runs/release_1_3.rst``). Its layouts
 are byte for byte those of an earlier run of the same flow on commit
 ``9503d3d``. CI runs both grades in full and passed on a fresh clone of
 ``950c12b``, the same build, in 19 min 46 s. Later commits change documents
-and records.
+and records, and rename CI's equivalence bad case (``make equivalence-case``),
+which ``make signoff`` does not run. CI passed on ``3ffec48`` in 20 min 14 s.
 
 Changes from 1.2
 ~~~~~~~~~~~~~~~~
