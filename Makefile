@@ -76,6 +76,7 @@ PLACED_DEF ?= $(BUILD)/layout/placed.def
 FINAL_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 include tests/netlist.mk
 include flow/records.mk
+include eco/eco.mk
 
 # cell counts at each accepted DIRECTIONS value
 DIRECTIONS_VALUES := 4 8 12
