@@ -11,7 +11,16 @@
  
    localparam logic [11:0] WIDTH_MIN  = 12'd64;
    localparam logic [11:0] WIDTH_MAX  = 12'd2048;
-@@ -219,6 +220,7 @@
+@@ -208,6 +209,8 @@
+   end
+ 
+   // read data
++  logic        settings_pending;
++  logic        settings_busy;
+   logic [31:0] read_data;
+ 
+   always_comb begin
+@@ -219,6 +222,7 @@
        ADDRESS_FRAMES:    read_data = status_copy[31:0];
        ADDRESS_MISSES:    read_data = status_copy[63:32];
        ADDRESS_DROPS:     read_data = status_copy[95:64];
@@ -19,3 +28,12 @@
        default:           read_data = '0;
      endcase
    end
+@@ -249,8 +253,6 @@
+ 
+   // settings transfer, register side
+   logic                    settings_request;
+-  logic                    settings_pending;
+-  logic                    settings_busy;
+   logic                    settings_ack;
+   logic                    settings_ack_reg;
+   logic                    settings_ack_last;
