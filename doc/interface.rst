@@ -80,10 +80,12 @@ and a read of an unused address returns 0.
 Registers
 ---------
 
-======  ==========  ====  ===========  ==========  =====================================================
+======  ==========  ====  ===========  ==========  ===========================================================================
 Addr    Name        Acc   Bits         Reset       Meaning
-======  ==========  ====  ===========  ==========  =====================================================
-0x00    ID          RO    31:0         see text    ``0xA10D`` in 31:16, ``DIRECTIONS`` in 15:8, 1 in 7:0
+======  ==========  ====  ===========  ==========  ===========================================================================
+0x00    ID          RO    31:16        0xA10D      identifier
+\                         15:8         12          ``DIRECTIONS``, the build's number of interpolation directions
+\                         7:0          1 or 2      revision, 1 in revision 1 (release 1.3) and 2 in revision 2 (release 1.4)
 0x01    CONTROL     RW    0            1           ``MAP_EN``, map hysteresis
 \                         1            1           ``LEFT_EN``, left-neighbour hysteresis
 \                         2            1           ``MAP_OUT_EN``, send the current map
@@ -98,9 +100,12 @@ Addr    Name        Acc   Bits         Reset       Meaning
 \                         31:16        0           pixel rows with a missing vector row
 0x06    DROPS       RO    15:0         0           map frames cut short on ``map_out``
 \                         31:16        0           raw beats discarded while waiting for ``raw_sof``
-======  ==========  ====  ===========  ==========  =====================================================
+0x07    STATUS      RO    0            1           ``SETTINGS_BUSY``, settings not yet held by the pixel domain (revision 2)
+======  ==========  ====  ===========  ==========  ===========================================================================
 
-Unlisted bits read 0. ``WIDTH`` is stored rounded down to a multiple of 4 and
+Unlisted bits read 0. Revision 1 has no STATUS register, and its address 0x07
+reads 0 like every unused address, so firmware tells the revisions apart by
+ID[7:0]. ``WIDTH`` is stored rounded down to a multiple of 4 and
 clamped to 64 to 2,048, and ``HEIGHT`` clamped to 8 to 2,048. The counters of
 0x04 to 0x06 are kept in the pixel domain, saturate at 65,535 and are cleared by
 a pixel-domain reset. Their register copies are renewed continuously, each
@@ -126,6 +131,32 @@ A write acknowledged after the ``raw_sof`` beat is accepted takes effect at the
 next frame. One in between takes effect at that frame or the next, which is
 free, and never in part. After a pixel reset, a frame whose ``raw_sof`` beat is accepted at least
 1 us after ``pix_rst_n`` rises runs on the current settings.
+
+In revision 2, ``SETTINGS_BUSY`` in STATUS shows whether the pixel domain holds
+the settings. Every write to CONTROL, GEOMETRY or THRESHOLD sets it, also one
+that leaves the value unchanged, and a write to any other address leaves it as
+it is. It is cleared once the pixel domain has acknowledged a transfer and no
+settings write has come since that transfer began. When a read returns
+``SETTINGS_BUSY`` as 0, the pixel domain holds every settings word written
+before it, so a frame whose ``raw_sof`` beat is accepted after that read's
+``reg_ack`` runs on them.
+
+``SETTINGS_BUSY`` reads 1 after a register reset, because the reset values are
+then still to be sent. It also reads 1 from the second ``reg_clk`` edge after
+the register domain sees a pixel reset, because the current settings are then
+sent again. A read whose data is captured at the first of these edges can still
+return 0, since the flag is set at that edge.
+
+Firmware that must know the first frame to run on new settings proceeds as
+follows in revision 2:
+
+1. Write CONTROL, GEOMETRY and THRESHOLD as needed.
+2. Read STATUS until bit 0 reads 0.
+3. Let the source send the frame's ``raw_sof`` beat, after the ``reg_ack`` of
+   that last read.
+
+A pixel reset after step 2 sets ``SETTINGS_BUSY`` again, and the poll is then
+repeated. In revision 1 firmware waits instead by the 16-cycle rule above.
 
 Resets
 ------
