@@ -11,9 +11,19 @@ proc verdict {name passed detail} {
   }
 }
 
-foreach def {floorplan.def placed.def} {
-  if {![file exists $layout_dir/$def]} {
-    puts "FAIL inputs: $layout_dir/$def is missing"
+# an eco level is checked on its own def, with the spares that its connection
+# list uses
+set checked_def $layout_dir/placed.def
+if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+  set checked_def $::env(CHECK_DEF)
+}
+set connections ""
+if {[info exists ::env(ECO_CONNECTIONS)] && $::env(ECO_CONNECTIONS) ne ""} {
+  set connections $::env(ECO_CONNECTIONS)
+}
+foreach file [concat $layout_dir/floorplan.def $checked_def $connections] {
+  if {![file exists $file]} {
+    puts "FAIL inputs: $file is missing"
     exit 1
   }
 }
@@ -23,7 +33,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $layout_dir/placed.def
+read_def $checked_def
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -440,11 +450,12 @@ dict for {clock counts} $lengths {
 }
 verdict chains [expr {$chain_problems eq {}}] "lengths [join $balance {, }]; [lrange $chain_problems 0 5]"
 
-# spare clusters: every kind in every cluster, and the spare flops outside the
-# chains with every input tied
+# spare clusters: every kind in every cluster, the spare flops outside the
+# chains, and every input of a spare held low by its own cluster's tie
 set spare_problems {}
 set clusters {}
 set kinds {}
+set spare_cells {}
 foreach inst $cells {
   set name [$inst getName]
   foreach {master count} $spare_kinds {
@@ -452,6 +463,7 @@ foreach inst $cells {
     if {[regexp "^spare_(.+)_${kind}_\\d+\$" $name -> cluster] && [[$inst getMaster] getName] eq $master} {
       dict incr clusters $cluster
       dict incr kinds "$cluster $kind"
+      lappend spare_cells $inst $cluster
     }
   }
 }
@@ -467,17 +479,59 @@ foreach inst $spare_flops {
   if {[info exists chain_of($inst)]} {
     lappend spare_problems "[$inst getName] is in chain $chain_of($inst)"
   }
+}
+
+# spares named in connect lines of the connection list are used, and their
+# pins may be on any net
+set used {}
+if {$connections ne ""} {
+  set handle [open $connections]
+  while {[gets $handle line] >= 0} {
+    set fields [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+    if {$fields eq {}} {
+      continue
+    }
+    lassign $fields verb name
+    if {!(($verb eq "connect" && [llength $fields] == 4) || ($verb eq "disconnect" && [llength $fields] == 3))} {
+      lappend spare_problems "connection list line '[string trim $line]' is unreadable"
+    } elseif {[$block findInst $name] eq "NULL"} {
+      lappend spare_problems "$name of the connection list does not exist"
+    } elseif {$verb eq "connect" && [string match spare_* $name]} {
+      dict set used $name 1
+    }
+  }
+  close $handle
+}
+
+foreach {inst cluster} $spare_cells {
+  if {[dict exists $used [$inst getName]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      set source [source_of [$iterm getNet]]
-      if {[lindex $source 0] ne "inst" || ![string match *tie* [[[lindex $source 1] getMaster] getName]]} {
-        lappend spare_problems "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set tie NULL
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set tie [$driver getInst]
+        }
       }
+    }
+    if {$tie eq "NULL" || [[$tie getMaster] getName] ne $spare_tie_cell || ![string match "spare_${cluster}_tie_*" [$tie getName]]} {
+      lappend spare_problems "[$inst getName]/[$mterm getName] is not tied"
     }
   }
 }
+set spare_count "[expr {[llength $spare_cells] / 2}] spare cells with [llength $spare_flops] flops"
+if {$connections ne ""} {
+  append spare_count ", [dict size $used] used by [file tail $connections]"
+}
 verdict spares [expr {[dict size $clusters] > 0 && $spare_problems eq {}}] \
-  "[dict size $clusters] clusters, [llength $spare_flops] spare flops; [lrange $spare_problems 0 5]"
+  "[dict size $clusters] clusters, $spare_count; [lrange $spare_problems 0 5]"
 
 # routing layers, supply pins and the grid over the macros
 set tech [$db getTech]
