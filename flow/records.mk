@@ -186,3 +186,28 @@ POWER_OTHER_RUN ?= build/signoff/aloe_dms_151mhz
 .PHONY: power-compare
 power-compare:
 	python3 scripts/power_compare.py --base $(POWER_BASE_RUN) --other $(POWER_OTHER_RUN)
+
+# nets above the flow's transition limit on sign-off's parasitics, traced to
+# their source, in sign-off's timer at each corner and in the flow's at slow;
+# both read the same views, parasitics and constraints
+TRANSITION_DIR := $(RECORDS_DIR)/transitions
+TRANSITION_PLACED_DEF ?= $(PLACED_DEF)
+
+define transition_session
+	@rm -rf $(TRANSITION_DIR)/$(3)_$(2)
+	$(call records_env,func,$(2)) TRANSITION_TIMER=$(3) PLACED_DEF=$(TRANSITION_PLACED_DEF) \
+	  $(1) -no_init -no_splash -threads $(RECORDS_THREADS) -exit scripts/transition_nets.tcl \
+	  > $(RECORDS_DIR)/logs/transition_nets_$(3)_$(2).log 2>&1 \
+	  || { tail -20 $(RECORDS_DIR)/logs/transition_nets_$(3)_$(2).log; exit 1; }
+	@test -f $(TRANSITION_DIR)/$(3)_$(2)/summary.tsv || { tail -20 $(RECORDS_DIR)/logs/transition_nets_$(3)_$(2).log; exit 1; }
+	@grep '^nets over' $(TRANSITION_DIR)/$(3)_$(2)/summary.tsv | sed 's/^/$(3) $(2): /'
+endef
+
+.PHONY: transition-nets
+transition-nets: scripts/transition_nets.tcl scripts/records_session.tcl
+	@test -f $(RECORDS_DEF) || { echo "no layout at $(RECORDS_DEF)"; exit 1; }
+	@mkdir -p $(RECORDS_DIR)/logs
+	$(call transition_session,$(RECORDS_TIMER),slow,signoff)
+	$(call transition_session,$(RECORDS_TIMER),typ,signoff)
+	$(call transition_session,$(RECORDS_TIMER),fast,signoff)
+	$(call transition_session,$(OPENROAD_EXE),slow,flow)
