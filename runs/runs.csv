@@ -35,3 +35,4 @@ release_1_3_126,2026-12-26,9503d3d,GDS and sign-off,0.596,0.000,0.106,0,1,192869
 release_1_3_151,2026-12-26,9503d3d,GDS and sign-off,0.397,0.000,0.105,0,1,1959752
 release_1_3_126_rerun,2026-12-26,29c6785,GDS and sign-off,0.596,0.000,0.106,0,1,1928693
 release_1_3_151_rerun,2026-12-26,29c6785,GDS and sign-off,0.397,0.000,0.105,0,1,1959752
+transition_nets_126,2026-12-26,1a13692,sign-off parasitics,,,,,,
