@@ -21,7 +21,7 @@ ECO_CONNECTIONS := eco/connections_$(GRADE).txt
 ECO_FOUND_CONNECTIONS := $(ECO_DIR)/connections.txt
 ECO_FINAL_DEF := $(ECO_LAYOUT_DIR)/$(DESIGN)_final.def
 ECO_UNFILLED_GDS := $(ECO_LAYOUT_DIR)/$(DESIGN)_unfilled.gds
-ECO_ENV = $(LAYOUT_ENV) ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST)
+ECO_ENV = $(LAYOUT_ENV) ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 
 .PHONY: eco-base eco-connections eco-layout
 eco-base: $(FINAL_DEF)
@@ -37,7 +37,8 @@ $(ECO_DIR)/connections.inputs: $(LAYOUT_DIR)/finish.odb FORCE
 
 $(ECO_FOUND_CONNECTIONS): $(ECO_DIR)/connections.inputs
 	@$(MAKE) --no-print-directory eco-base
-	$(ECO_ENV) $(OPENROAD_EXE) -no_init -no_splash -exit flow/eco_netlist.tcl > $(ECO_DIR)/base_netlist.log 2>&1 \
+	$(ECO_ENV) ECO_NETLIST_OUT=$(ECO_BASE_NETLIST) $(OPENROAD_EXE) -no_init -no_splash -exit flow/eco_netlist.tcl \
+	  > $(ECO_DIR)/base_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/base_netlist.log; exit 1; }
 	python3 scripts/eco_connections.py --netlist $(ECO_BASE_NETLIST) --liberty $(firstword $(SLOW_LIB_FILES)) \
 	  --def $(FINAL_DEF) --clusters $(LAYOUT_DIR)/spare_clusters.txt --grade $(GRADE) --output $@.next
@@ -85,3 +86,44 @@ $(ECO_LAYOUT_DIR)/finish.odb: $(ECO_LAYOUT_DIR)/eco.inputs
 	  --report $(ECO_LAYOUT_DIR)/def_compare.txt || { rm -f $@; exit 1; }
 
 $(ECO_FINAL_DEF) $(ECO_UNFILLED_GDS): $(ECO_LAYOUT_DIR)/finish.odb
+
+# the eco's netlist, proved equal to the patched rtl in the two steps of
+# release 1.3: the rtl against its synthesis, then that against the layout's
+# netlist register by register; the proof's make is kept from the layout
+# rules, which would rebuild the release from the patched synthesis
+ECO_LAYOUT_NETLIST := $(ECO_LAYOUT_DIR)/$(DESIGN).v
+ECO_EQUIVALENCE_DIR := $(ECO_DIR)/eqcheck
+
+$(ECO_LAYOUT_NETLIST): $(ECO_LAYOUT_DIR)/finish.odb
+	$(ECO_ENV) LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_NETLIST_OUT=$@.next $(OPENROAD_EXE) -no_init -no_splash \
+	  -exit flow/eco_netlist.tcl > $(ECO_LAYOUT_DIR)/netlist.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/netlist.log; exit 1; }
+	mv -f $@.next $@
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_LAYOUT_NETLIST)
+	@$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eqcheck DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  EQUIVALENCE_NETLIST=$(ECO_LAYOUT_NETLIST) EQUIVALENCE_DIR=$(ECO_EQUIVALENCE_DIR) -o $(ECO_LAYOUT_NETLIST)
+
+# the bad case: the query's list without the ID change, applied to the
+# release netlist, must end as not equivalent (exit code 1, not a proof that
+# ran out of time)
+ECO_EQUIVALENCE_CASE_DIR := $(ECO_DIR)/equivalence_case
+
+.PHONY: eco-equivalence-case
+eco-equivalence-case: $(ECO_FOUND_CONNECTIONS)
+	@$(MAKE) --no-print-directory eco-synth
+	@mkdir -p $(ECO_EQUIVALENCE_CASE_DIR)
+	python3 scripts/eco_connections.py --without-id --netlist $(ECO_BASE_NETLIST) --liberty $(firstword $(SLOW_LIB_FILES)) \
+	  --def $(FINAL_DEF) --clusters $(LAYOUT_DIR)/spare_clusters.txt --grade $(GRADE) \
+	  --output $(ECO_EQUIVALENCE_CASE_DIR)/connections.txt
+	python3 scripts/apply_connections.py $(ECO_BASE_NETLIST) $(ECO_EQUIVALENCE_CASE_DIR)/connections.txt \
+	  $(ECO_EQUIVALENCE_CASE_DIR)/netlist.v
+	@if $(MAKE) --no-print-directory eqcheck DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  EQUIVALENCE_NETLIST=$(ECO_EQUIVALENCE_CASE_DIR)/netlist.v EQUIVALENCE_DIR=$(ECO_EQUIVALENCE_CASE_DIR)/proof \
+	  EQUIVALENCE_STEPS=layout > $(ECO_EQUIVALENCE_CASE_DIR)/make.log 2>&1; then \
+	  echo "eco-equivalence-case: FAILED, the list without the ID change passed"; exit 1; \
+	fi
+	@grep -qx 1 $(ECO_EQUIVALENCE_CASE_DIR)/proof/job/layout/status 2>/dev/null || \
+	  { tail -n 5 $(ECO_EQUIVALENCE_CASE_DIR)/make.log; echo "eco-equivalence-case: FAILED, no difference found"; exit 1; }
+	@echo "eco-equivalence-case: the list without the ID change was caught"

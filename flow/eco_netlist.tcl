@@ -7,4 +7,4 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 read_db $layout_dir/finish.odb
-write_verilog $::env(ECO_BASE_NETLIST)
+write_verilog $::env(ECO_NETLIST_OUT)

@@ -104,6 +104,8 @@ def main():
     parser.add_argument("--clusters", required=True)
     parser.add_argument("--grade", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--without-id", action="store_true",
+                        help="leave the revision ID at 1, for the equivalence bad case")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -318,8 +320,9 @@ def main():
         gate(("sg13g2_inv_1",), "eco_settings_busy_n", "not settings_busy", A=busy_q)
     read_n = polarity_net("read", False, "eco_read_n")
     zero_n = polarity_net("zero", False, "eco_address_zero_n")
-    read_true = polarity_net("read", True, "eco_read")
-    zero_true = polarity_net("zero", True, "eco_address_zero")
+    if not args.without_id:
+        read_true = polarity_net("read", True, "eco_read")
+        zero_true = polarity_net("zero", True, "eco_address_zero")
 
     low_n = gate(("sg13g2_nand2_1", "sg13g2_nand2_2"), "eco_status_address_low_n", "status address, first half",
                  A=seven_terms[0], B=seven_terms[1])
@@ -334,11 +337,12 @@ def main():
     status_read = gate(("sg13g2_nor2_1", "sg13g2_nor2_2"), "eco_status_read", "read of a set STATUS bit",
                        A=read_n, B=status_n)
     next0_n = gate(("sg13g2_a21oi_1",), "eco_rdata_0_next_n", "not the new bit 0",
-                   A1=data_nets[0], A2=zero_n, B1=status_read)
+                   A1=data_nets[0], A2=data_nets[0] if args.without_id else zero_n, B1=status_read)
     next0 = gate(("sg13g2_inv_1", "sg13g2_inv_4"), "eco_rdata_0_next", "bit 0: ID 2 and STATUS", A=next0_n)
-    next1_n = gate(("sg13g2_a21oi_1",), "eco_rdata_1_next_n", "not the new bit 1",
-                   A1=read_true, A2=zero_true, B1=data_nets[1])
-    next1 = gate(("sg13g2_inv_1", "sg13g2_inv_4"), "eco_rdata_1_next", "bit 1: ID 2", A=next1_n)
+    if not args.without_id:
+        next1_n = gate(("sg13g2_a21oi_1",), "eco_rdata_1_next_n", "not the new bit 1",
+                       A1=read_true, A2=zero_true, B1=data_nets[1])
+        next1 = gate(("sg13g2_inv_1", "sg13g2_inv_4"), "eco_rdata_1_next", "bit 1: ID 2", A=next1_n)
 
     # fanout of every tapped net within the library's limit
     added = defaultdict(int)
@@ -353,7 +357,8 @@ def main():
     names = {existing[key]: key for key in existing if existing[key]}
     for index, net in enumerate(seven_terms):
         names.setdefault(net, f"address-7 term {index}")
-    lines.append(f"# revision 2 connection list of {args.grade}, written by scripts/eco_connections.py")
+    lines.append(f"# revision 2 connection list of {args.grade}, written by scripts/eco_connections.py"
+                 + (" without the ID change, a bad case" if args.without_id else ""))
     lines.append("# from the grade's release 1.3 netlist; do not edit, rerun make eco-connections")
     lines.append("# existing nets used:")
     for key in ("read", "read_n", "zero", "zero_n"):
@@ -372,7 +377,8 @@ def main():
         lines.append(f"connect {name} {pin} {output}")
     lines.append("# the read-data flip-flops take the new values")
     lines.append(f"connect {flops['rdata0']} D {next0}")
-    lines.append(f"connect {flops['rdata1']} D {next1}")
+    if not args.without_id:
+        lines.append(f"connect {flops['rdata1']} D {next1}")
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"eco_connections: {len(gates)} spare gates in {len({entry[1] for entry, *_ in gates})} clusters, "
