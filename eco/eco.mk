@@ -127,3 +127,52 @@ eco-equivalence-case: $(ECO_FOUND_CONNECTIONS)
 	@grep -qx 1 $(ECO_EQUIVALENCE_CASE_DIR)/proof/job/layout/status 2>/dev/null || \
 	  { tail -n 5 $(ECO_EQUIVALENCE_CASE_DIR)/make.log; echo "eco-equivalence-case: FAILED, no difference found"; exit 1; }
 	@echo "eco-equivalence-case: the list without the ID change was caught"
+
+# hand-off views of the change, made by the release's view rules on its
+# database and gds, which are kept from being remade by those rules; the
+# abstract must equal the release's
+ECO_VIEWS_DIR := $(ECO_LAYOUT_DIR)/views
+ECO_VIEW_GDS := $(if $(VIEW_UNFILLED),$(ECO_UNFILLED_GDS),$(ECO_LAYOUT_DIR)/$(DESIGN).gds)
+
+.PHONY: eco-views
+eco-views: $(ECO_LAYOUT_DIR)/finish.odb $(ECO_VIEW_GDS)
+	$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO_LAYOUT_DIR) -o $(ECO_LAYOUT_DIR)/finish.odb -o $(ECO_VIEW_GDS) \
+	  -o $(ECO_FINAL_DEF) -o $(ECO_UNFILLED_GDS)
+	python3 scripts/compare_lef.py $(VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS_DIR)/$(DESIGN).lef
+
+# the project's own checks on the change: spares, withdrawn macro, TopMetal2,
+# scan shift through the change's netlist, and the four-state check of the
+# patched rtl
+.PHONY: eco-checks eco-check-macros eco-check-tm2 eco-scan-sim eco-xcheck
+eco-check-macros:
+	scripts/check_no_withdrawn_macro $(ECO_FINAL_DEF) $(ECO_LAYOUT_NETLIST) $(ECO_VIEW_GDS)
+
+eco-check-tm2:
+	python3 scripts/check_tm2_spacing.py $(ECO_VIEW_GDS) --top $(DESIGN)
+
+eco-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_VIEWS_DIR)/$(DESIGN).v SCAN_SIM_LOG=$(ECO_DIR)/netlist_sim/scan_sim.log
+
+eco-xcheck: eco-source
+	$(MAKE) --no-print-directory xcheck DESIGN_JSON=$(ECO_DESIGN_JSON) XCHECK_LOG=$(ECO_DIR)/netlist_sim/xcheck.log
+
+eco-checks:
+	$(call run_steps,check-eco-floorplan eco-check-macros eco-check-tm2 eco-scan-sim eco-xcheck)
+
+# the change's whole sign-off run
+eco-signoff-all:
+	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_RUN_OPTIONS)
+
+# the bad cases of the change's own checks
+.PHONY: eco-cases
+eco-cases:
+	$(call run_steps,eco-equivalence-case check-eco-fill-cases check-eco-floorplan-cases)
+
+# in continuous integration, on the layout that it routed and without fill:
+# the patched copy's bench, the change, its views, its proof and its bad
+# case, and sign-off's frozen check
+ECO_TEST_STEPS := eco-bench eco-register-checks eco-layout eco-views eco-equivalence eco-equivalence-case eco-frozen
+
+.PHONY: eco-frozen
+eco-frozen:
+	signoff run signoff/$(ECO_LEVEL).toml --only frozen --out $(BUILD)/signoff/eco_frozen
