@@ -519,3 +519,84 @@ RTL of the output, map writer and input units.
      - The specification and the interface description give both grades and
        the output registers' gating.
      - the documents
+
+Review of the revision 2 ECO plan
+---------------------------------
+
+The plan of revision 2, a STATUS register and a new revision ID made in metal
+on the layouts of release 1.3, was reviewed with the requirements, the plan,
+the register file's RTL, the interface description, the spare-cell plan, the
+flow's timing ECO stage and fill, the release 1.3 layout and the sign-off
+command's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - 151 signal nets in the register file's corner have Metal5 wiring,
+       ``port_address[1]`` among them. The router on a routed database
+       moves neighbours, cannot lower its top layer there, and the usual
+       recipe destroys each touched net's wire. The timing ECO stage's
+       repair would also run again from the routing stage's database.
+     - high
+     - The change starts from the final database. Only its own nets are
+       routed, in a session where every tapped net's old wire is an
+       obstruction and the net is cut down to its new pins and one old pin.
+       The branches are joined into the release DEF, so a tapped net keeps
+       every old shape. Every net outside the change keeps its DEF entry
+       exactly.
+     - sign-off's frozen check of each ECO level with its goals;
+       ``make eco-layout``'s wiring and DEF comparisons
+       (``eco_wiring.txt``, ``def_compare.txt``)
+   * - E2
+     - Metal1 and Metal5 fill come from one run of the kit's fill, and the
+       fill script stops on a GDS that already holds fill, so the release's
+       fill of those layers cannot be copied in. The TopMetal1 keep-away
+       would follow the new database's slacks.
+     - medium
+     - The release's fill rules run unchanged on the change's unfilled GDS
+       with the release's list of critical wires. Every layer outside the
+       change's own must then equal the release's filled GDS, or the fill
+       target stops.
+     - ``make eco-fill``'s comparison and its bad cases in
+       ``make check-eco-fill-cases``; sign-off's density deck
+   * - E3
+     - The locked limits of each ECO level carry its own name, and a
+       configuration must include the locked file of its name. The ECO
+       levels also inherit TM2.c.
+     - medium
+     - Each ECO configuration includes its own locked file, and TM2.c
+       stands under each ECO level in the pending list.
+     - ``signoff lock`` and the lock check of each level
+   * - E4
+     - "1 after any write" is wrong. Only writes to CONTROL, GEOMETRY and
+       THRESHOLD set the pending flag, and the bench reads STATUS only after
+       six accesses, when the transfer has ended. The bench also expects
+       ID[7:0] = 1 and 0 from 0x07.
+     - medium
+     - The rule names the three settings registers, even for an unchanged
+       value, and other writes leave STATUS as it is. The bench patch
+       changes the ID, address 0x07 and the random reads of unused
+       addresses.
+     - the patched bench's STATUS runs on the patched RTL and on both ECO
+       netlists (sign-off's bench and gate-level runs of each ECO level)
+   * - E5
+     - ``settings_pending`` is stored inverted, so an OR of the flip-flop
+       outputs reads 0 after a register reset. The address flip-flops
+       already drive five or six pins against a fanout limit of 8. A read
+       sampled at the first ``reg_clk`` edge after the register domain sees
+       a pixel reset can still return 0.
+     - low
+     - The connection list takes each flip-flop's polarity from the
+       netlist and reuses the nets that already decode the address and the
+       read strobe. The rule holds from the second edge after a pixel reset
+       is seen, and the interface description says so.
+     - equivalence of each ECO netlist with the patched RTL
+       (``make eco-equivalence``) and its bad case; sign-off's fanout
+       check; the bench's pixel-reset STATUS case
