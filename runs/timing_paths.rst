@@ -622,8 +622,10 @@ Not checked
 The worst paths are sign-off's own, and the sessions were compared with
 sign-off by the worst setup and hold slack of each mode and corner they time,
 not path by path. The typical corner of shift mode was not timed in the
-sessions. The 67 nets above 0.6 ns on sign-off's parasitics were not traced to
-their paths, nor to the reason the repairs left them. That a session stops on a
+sessions. The 67 nets above 0.6 ns on sign-off's parasitics were traced later,
+to the buffer tree under the tie-high cell of the registers without a reset,
+in "Nets above the transition limit of the release 1.3 layout"
+(``runs/transition_nets.rst``). That a session stops on a
 driver of a net without parasitics was shown on the release 1.1 layout, with a
 slow SPEF from which three nets were removed, and was not shown again on this
 layout. The changes suggested for the worst paths and the ports were not tried.

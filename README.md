@@ -144,8 +144,11 @@ whose global densities equal those of the release run's density deck.
 - The flow holds data transitions to 0.6 ns in every repair, a limit of its
   own that sign-off does not check. On sign-off's parasitics of the 126 MHz
   grade at slow, 67 nets are above it (9 above 1.0 ns, none above 1.5 ns),
-  none on the worst setup path. They were not traced to their cause
-  (`runs/timing_paths.rst`).
+  none on the worst setup path. All of them are in the buffer tree under the
+  synthesized tie-high cell that holds 15,054 `RESET_B` pins, which the
+  flow's timer takes as constant and never repairs. The next rebuild should
+  tie those pins locally in groups of eight; the frozen layouts keep them
+  (`runs/transition_nets.rst`).
 - The SRAM macros are black boxes to DRC and LVS, as the kit provides them.
 - The static IR figure assumes the chip grid of the integration notes
   (TopMetal2 straps every 200 um); the chip's own drop adds to it.
