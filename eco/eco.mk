@@ -176,3 +176,81 @@ ECO_TEST_STEPS := eco-bench eco-register-checks eco-layout eco-views eco-equival
 .PHONY: eco-frozen
 eco-frozen:
 	signoff run signoff/$(ECO_LEVEL).toml --only frozen --out $(BUILD)/signoff/eco_frozen
+
+# setup at slow and hold at fast of the paths through the change's new nets
+# and into the read data flops of bits 0 and 1, with the release's own paths
+# into those flops beside them; both layouts are only read here
+ECO_TIMING_DIR := $(ECO_LAYOUT_DIR)/timing
+
+define eco_timing_session
+	$(LAYOUT_ENV) ECO_TIMING_LAYOUT=$(1) ECO_TIMING_CORNER=$(2) ECO_TIMING_OUT=$(3) ECO_TIMING_NETS=$(4) \
+	  ECO_TIMING_BEFORE=$(5) ECO_TIMING_SPEF=$(ECO_TIMING_DIR)/$(notdir $(3)).spef \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(STAGE_THREADS) -exit scripts/eco_timing.tcl \
+	  > $(ECO_TIMING_DIR)/$(notdir $(3)).log 2>&1
+endef
+
+define eco_timing_corner
+	$(call eco_timing_session,$(FINAL_DEF),$(1),$(ECO_LAYOUT_DIR)/release_timing_$(1),,) \
+	  || { tail -20 $(ECO_TIMING_DIR)/release_timing_$(1).log; exit 1; }
+	$(call eco_timing_session,$(ECO_LAYOUT_DIR)/finish.odb,$(1),$(ECO_LAYOUT_DIR)/eco_timing_$(1),$(ECO_LAYOUT_DIR)/eco_nets.txt,$(ECO_LAYOUT_DIR)/release_timing_$(1)) \
+	  || { tail -20 $(ECO_TIMING_DIR)/eco_timing_$(1).log; exit 1; }
+endef
+
+define eco_release_check
+	@test -f $(ECO_LAYOUT_DIR)/finish.odb -a -f $(ECO_FINAL_DEF) || { echo "$@: no change in $(ECO_LAYOUT_DIR)"; exit 1; }
+	@echo "$(ECO_BASE_SHA256_$(GRADE))  $(FINAL_DEF)" | sha256sum --check --status || \
+	  { echo "$@: FAILED, $(FINAL_DEF) is not release 1.3's ($(ECO_BASE_SHA256_$(GRADE)))"; exit 1; }
+endef
+
+.PHONY: eco-timing eco-timing-case eco-spares eco-spares-case
+eco-timing:
+	$(eco_release_check)
+	@mkdir -p $(ECO_TIMING_DIR)
+	@rm -f $(ECO_LAYOUT_DIR)/release_timing_*.* $(ECO_LAYOUT_DIR)/eco_timing_*.*
+	$(call eco_timing_corner,slow)
+	$(call eco_timing_corner,fast)
+	@sed 's/^/$(GRADE) $(ECO_NAME), /' $(ECO_LAYOUT_DIR)/eco_timing_slow.txt $(ECO_LAYOUT_DIR)/eco_timing_fast.txt
+
+# the bad cases: the change's nets looked for on the release, which has none
+# of them, and a spare's tie net, which carries no path, each taken as the
+# new nets, must stop the session
+eco-timing-case:
+	$(eco_release_check)
+	@rm -rf $(ECO_TIMING_DIR)/case
+	@mkdir -p $(ECO_TIMING_DIR)/case
+	@cp $(ECO_LAYOUT_DIR)/eco_nets.txt $(ECO_TIMING_DIR)/case/release_nets.txt
+	@grep -m 1 '^cut spare_' $(ECO_LAYOUT_DIR)/eco_nets.txt | sed 's/^cut/new/' > $(ECO_TIMING_DIR)/case/tie_nets.txt
+	@for case in release_nets tie_nets; do \
+	  if $(call eco_timing_session,$(FINAL_DEF),slow,$(ECO_TIMING_DIR)/case/$$case,$(ECO_TIMING_DIR)/case/$$case.txt,); then \
+	    echo "eco-timing-case: FAILED, $$case passed"; exit 1; \
+	  fi; \
+	  grep -q 'no path through the eco nets' $(ECO_TIMING_DIR)/$$case.log || \
+	    { tail -5 $(ECO_TIMING_DIR)/$$case.log; echo "eco-timing-case: FAILED, $$case stopped for another reason"; exit 1; }; \
+	  echo "eco-timing-case: $$case caught, $$(grep -o 'no path through the eco nets.*' $(ECO_TIMING_DIR)/$$case.log)"; \
+	done
+
+# the spares used and the nets made, cut and tapped, as tables for the
+# change's run record
+ECO_SPARES_OPTIONS = --def $(ECO_FINAL_DEF) --release-def $(FINAL_DEF) --clusters $(LAYOUT_DIR)/spare_clusters.txt \
+  --nets $(ECO_LAYOUT_DIR)/eco_nets.txt --lef $(SC_LEF) $(MACRO_LEFS) --grade $(GRADE)
+
+eco-spares:
+	$(eco_release_check)
+	python3 scripts/eco_spares.py --connections $(ECO_CONNECTIONS) $(ECO_SPARES_OPTIONS) \
+	  --output $(ECO_LAYOUT_DIR)/eco_spares.rst
+	@cat $(ECO_LAYOUT_DIR)/eco_spares.rst
+
+# the bad case: the list with its first spare renamed to one that the layout
+# does not hold must stop the tables
+eco-spares-case:
+	$(eco_release_check)
+	@mkdir -p $(ECO_LAYOUT_DIR)/spares_case
+	@sed '0,/^connect spare_/s/^connect \(spare_[^ ]*\)/connect \1_missing/' $(ECO_CONNECTIONS) \
+	  > $(ECO_LAYOUT_DIR)/spares_case/connections.txt
+	@if python3 scripts/eco_spares.py --connections $(ECO_LAYOUT_DIR)/spares_case/connections.txt $(ECO_SPARES_OPTIONS) \
+	  --output $(ECO_LAYOUT_DIR)/spares_case/eco_spares.rst > $(ECO_LAYOUT_DIR)/spares_case/case.log 2>&1; then \
+	  echo "eco-spares-case: FAILED, a missing spare passed"; exit 1; \
+	fi
+	@grep -q ': no instance spare_.*_missing ' $(ECO_LAYOUT_DIR)/spares_case/case.log || \
+	  { cat $(ECO_LAYOUT_DIR)/spares_case/case.log; echo "eco-spares-case: FAILED, stopped for another reason"; exit 1; }
+	@echo "eco-spares-case: caught, $$(cat $(ECO_LAYOUT_DIR)/spares_case/case.log)"
