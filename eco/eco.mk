@@ -60,7 +60,8 @@ $(ECO_LAYOUT_DIR)/eco.inputs: $(LAYOUT_DIR)/finish.odb FORCE
 $(ECO_LAYOUT_DIR)/finish.odb: $(ECO_LAYOUT_DIR)/eco.inputs
 	@$(MAKE) --no-print-directory eco-connections
 	@mkdir -p $(ECO_LAYOUT_DIR)
-	rm -f $@
+	rm -f $@ $(addprefix $(ECO_LAYOUT_DIR)/,$(DESIGN)_rejected.def branches.def joined.def join_pins.txt join_failed.txt \
+	  join_skipped.txt tapped_boxes.txt branch_drc.rpt final_drc.rpt) $(ECO_LAYOUT_DIR)/eco_*.log
 	@rm -f $(ECO_LAYOUT_DIR)/join_skipped.txt; \
 	for round in 1 2 3 4 5 6 7 8; do \
 	  echo "branch routing, round $$round"; \
@@ -166,12 +167,13 @@ eco-signoff-all:
 # the bad cases of the change's own checks
 .PHONY: eco-cases
 eco-cases:
-	$(call run_steps,eco-equivalence-case check-eco-fill-cases check-eco-floorplan-cases)
+	$(call run_steps,eco-equivalence-case check-eco-fill-cases check-eco-floorplan-cases eco-timing-case eco-spares-case)
 
 # in continuous integration, on the layout that it routed and without fill:
 # the patched copy's bench, the change, its views, its proof and its bad
 # case, and sign-off's frozen check
-ECO_TEST_STEPS := eco-bench eco-register-checks eco-layout eco-views eco-equivalence eco-equivalence-case eco-frozen
+ECO_TEST_STEPS := eco-bench eco-register-checks eco-layout eco-views eco-equivalence eco-equivalence-case eco-frozen \
+  eco-timing eco-timing-case eco-spares eco-spares-case check-eco-floorplan
 
 .PHONY: eco-frozen
 eco-frozen:
