@@ -12,6 +12,16 @@ ECO_GDS_LAYERS := 8/0 8/2 8/22 8/25 19/0 10/0 10/2 10/22 10/25 29/0 30/0 30/2 30
   50/0 50/2 50/22 50/25
 COMPARE_GDS = python3 scripts/compare_gds_layers.py --top $(DESIGN) --allowed '$(ECO_GDS_LAYERS)'
 
+# where a cut net's old wire ran above Metal4 (upper_removed.txt of the
+# change), Via4 and Metal5 with its fill may differ within 10 um of it, and
+# nowhere else
+ECO_UPPER_REMOVED := $(ECO_LAYOUT_DIR)/upper_removed.txt
+ECO_EXCEPT_MARGIN := 10
+ECO_EXCEPT_LAYERS := 66/0 67/0 67/2 67/22 67/25
+ECO_EXCEPT = $$(awk -v margin=$(ECO_EXCEPT_MARGIN) 'NF == 6 { printf " --except-box %.3f,%.3f,%.3f,%.3f", \
+  $$3 / 1000 - margin, $$4 / 1000 - margin, $$5 / 1000 + margin, $$6 / 1000 + margin }' $(ECO_UPPER_REMOVED)) \
+  --except-layers '$(ECO_EXCEPT_LAYERS)'
+
 .PHONY: eco-fill check-eco-fill-cases check-eco-floorplan check-eco-floorplan-cases
 eco-fill: $(ECO_FINAL_GDS)
 	@cat $(ECO_LAYER_CHANGES)
@@ -43,10 +53,12 @@ $(ECO_FILLED_GDS): $(ECO_FILL_DIR)/fill.inputs
 # equals the release's; a failed comparison also removes an older result
 $(ECO_FILL_DIR)/compare.inputs: $(ECO_FILLED_GDS) FORCE
 	@test -f $(FINAL_GDS) || { echo "eco-fill: $(FINAL_GDS) of the release is missing"; exit 1; }
-	$(call content_stamp,$(ECO_FILLED_GDS) $(FINAL_GDS) scripts/compare_gds_layers.py,$(ECO_GDS_LAYERS))
+	$(call content_stamp,$(ECO_FILLED_GDS) $(FINAL_GDS) scripts/compare_gds_layers.py $(ECO_UPPER_REMOVED),$(ECO_GDS_LAYERS) \
+	  $(ECO_EXCEPT_LAYERS) $(ECO_EXCEPT_MARGIN))
 
 $(ECO_FINAL_GDS): $(ECO_FILL_DIR)/compare.inputs
-	$(COMPARE_GDS) --changes $(ECO_LAYER_CHANGES) $(FINAL_GDS) $(ECO_FILLED_GDS) > $(ECO_FILL_DIR)/compare.log 2>&1 \
+	@test -f $(ECO_UPPER_REMOVED) || { echo "eco-fill: $(ECO_UPPER_REMOVED) is missing"; exit 1; }
+	$(COMPARE_GDS) $(ECO_EXCEPT) --changes $(ECO_LAYER_CHANGES) $(FINAL_GDS) $(ECO_FILLED_GDS) > $(ECO_FILL_DIR)/compare.log 2>&1 \
 	  || { tail -n 20 $(ECO_FILL_DIR)/compare.log; rm -f $@; exit 1; }
 	cp -f $(ECO_FILLED_GDS) $@
 	@tail -n 1 $(ECO_FILL_DIR)/compare.log

@@ -139,13 +139,23 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # a net that lost a pin is routed anew, since its old wire still reaches the
-# pin
+# pin; any of that wire above Metal4 is listed, since the layers that the
+# change may not touch then differ there
+set upper [open $eco_dir/upper_removed.txt w]
 foreach name $losing_nets {
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  foreach box [wire_boxes $net] {
+    lassign $box layer x1 y1 x2 y2
+    if {[$layer getRoutingLevel] > 4 || [regexp {^(Via4|TopVia)} [$layer getName]]} {
+      puts $upper "$name [$layer getName] $x1 $y1 $x2 $y2"
+    }
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+close $upper
 
 # a net that only gained pins keeps its wire: here that wire becomes an
 # obstruction, and the net is cut down to its new pins and the one old pin

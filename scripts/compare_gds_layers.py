@@ -84,12 +84,22 @@ parser.add_argument("eco", help="the GDS that may differ from it on the allowed 
 parser.add_argument("--allowed", required=True, help="layer/datatype pairs, separated by commas or spaces")
 parser.add_argument("--top", help="top cell, if a file has several")
 parser.add_argument("--changes", help="file for the changes on the allowed layers")
+parser.add_argument("--except-layers", default="", help="layers that may also differ inside the boxes of --except-box")
+parser.add_argument("--except-box", action="append", default=[],
+                    help="x1,y1,x2,y2 in um, in the top cell, where the layers of --except-layers may differ")
 arguments = parser.parse_args()
 
 started = time.time()
 allowed = parse_layers(arguments.allowed)
+excepted_layers = parse_layers(arguments.except_layers)
+excepted = collections.Counter()
 release = Side("release", arguments.release, arguments.top)
 eco = Side("eco", arguments.eco, arguments.top)
+except_region = db.Region()
+for text in arguments.except_box:
+    x1, y1, x2, y2 = (float(value) for value in text.split(","))
+    except_region.insert(db.Box(round(x1 / release.dbu), round(y1 / release.dbu),
+                                round(x2 / release.dbu), round(y2 / release.dbu)))
 print(f"read both files in {time.time() - started:.1f} s: {release.top.name} with "
       f"{release.top.child_instances()} and {eco.top.child_instances()} instances")
 
@@ -151,6 +161,10 @@ for name in common:
             change[3] += removed.area() * release.dbu ** 2
             continue
         xor = release_region ^ eco_region
+        if key in excepted_layers and name == release.top.name and not xor.is_empty():
+            inside = xor & except_region
+            excepted[key] += inside.count()
+            xor = xor - except_region
         where = f"in {name}" if name != release.top.name else ""
         if not xor.is_empty():
             differ(key, xor.count(), f"{first_location(release, xor)} {where}".strip())
@@ -165,7 +179,16 @@ for name in common:
     eco_placements, eco_origins = eco.placements(eco_cell)
     only_release = release_placements - eco_placements
     only_eco = eco_placements - release_placements
-    moved = sorted(key for key in list(only_release) + list(only_eco) if key[0] in fixed)
+    def excepted_placement(key):
+        origin = release_origins.get(key, eco_origins.get(key))
+        layers = release.reach.get(key[0], set()) | eco.reach.get(key[0], set())
+        return (name == release.top.name and layers - allowed <= excepted_layers
+                and except_region.interacting(db.Region(db.Box(origin.x - 1, origin.y - 1, origin.x + 1, origin.y + 1))).count() > 0)
+
+    for key in list(only_release) + list(only_eco):
+        if key[0] in fixed and excepted_placement(key):
+            excepted[("placement", key[0])] += 1
+    moved = sorted(key for key in list(only_release) + list(only_eco) if key[0] in fixed and not excepted_placement(key))
     if moved:
         lost = sum(count for key, count in only_release.items() if key[0] in fixed)
         gained = sum(count for key, count in only_eco.items() if key[0] in fixed)
@@ -194,6 +217,9 @@ if arguments.changes:
                          f"{placed:12d} {unplaced:8d}\n")
 
 compared = sorted((release_layers | eco_layers) - allowed)
+for key, count in sorted(excepted.items(), key=str):
+    label = f"placements of {key[1]}" if key[0] == "placement" else layer_name(key)
+    print(f"excepted {label}: {count} differences inside the boxes of --except-box")
 for line in failures:
     print(line)
 print(f"{'FAILED' if failures else 'PASSED'}: {len(compared)} layers outside the allowed ones in {len(common)} cells, "
