@@ -86,7 +86,7 @@ $(ECO_LAYOUT_DIR)/finish.odb: $(ECO_LAYOUT_DIR)/eco.inputs
 	python3 scripts/compare_eco_def.py $(FINAL_DEF) $(ECO_FINAL_DEF) --nets $(ECO_LAYOUT_DIR)/eco_nets.txt \
 	  --report $(ECO_LAYOUT_DIR)/def_compare.txt || { rm -f $@; exit 1; }
 
-$(ECO_FINAL_DEF) $(ECO_UNFILLED_GDS): $(ECO_LAYOUT_DIR)/finish.odb
+$(ECO_FINAL_DEF) $(ECO_UNFILLED_GDS) $(ECO_UPPER_REMOVED): $(ECO_LAYOUT_DIR)/finish.odb
 
 # the eco's netlist, proved equal to the patched rtl in the two steps of
 # release 1.3: the rtl against its synthesis, then that against the layout's

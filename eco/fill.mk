@@ -66,13 +66,13 @@ $(ECO_FINAL_GDS): $(ECO_FILL_DIR)/compare.inputs
 # each bad case copies the release's filled gds with one change outside the
 # eco's layers, and the comparison must fail on that change alone
 ECO_FILL_CASE_DIR := $(ECO_FILL_DIR)/cases
-check-eco-fill-cases:
+check-eco-fill-cases: $(ECO_UPPER_REMOVED)
 	@mkdir -p $(ECO_FILL_CASE_DIR)
 	@for case in tests/cases/eco_fill_*.py; do \
 	  name=$(ECO_FILL_CASE_DIR)/$$(basename $$case .py); \
 	  python3 $$case $(FINAL_GDS) $$name.gds > $$name.log 2>&1 || { cat $$name.log; exit 1; }; \
 	  expected=$$(cat $$name.gds.expected); \
-	  if $(COMPARE_GDS) $(FINAL_GDS) $$name.gds >> $$name.log 2>&1; then \
+	  if $(COMPARE_GDS) $(ECO_EXCEPT) $(FINAL_GDS) $$name.gds >> $$name.log 2>&1; then \
 	    echo "$$case: not caught"; tail -n 3 $$name.log; exit 1; \
 	  elif [ "$$(grep -c '^FAIL ' $$name.log)" = 1 ] && grep -q "^FAIL $$expected: " $$name.log; then \
 	    echo "$$case: $$(grep '^FAIL ' $$name.log)"; \

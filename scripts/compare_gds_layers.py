@@ -96,10 +96,12 @@ excepted = collections.Counter()
 release = Side("release", arguments.release, arguments.top)
 eco = Side("eco", arguments.eco, arguments.top)
 except_region = db.Region()
+except_boxes = []
 for text in arguments.except_box:
     x1, y1, x2, y2 = (float(value) for value in text.split(","))
-    except_region.insert(db.Box(round(x1 / release.dbu), round(y1 / release.dbu),
-                                round(x2 / release.dbu), round(y2 / release.dbu)))
+    except_boxes.append(db.Box(round(x1 / release.dbu), round(y1 / release.dbu),
+                               round(x2 / release.dbu), round(y2 / release.dbu)))
+    except_region.insert(except_boxes[-1])
 print(f"read both files in {time.time() - started:.1f} s: {release.top.name} with "
       f"{release.top.child_instances()} and {eco.top.child_instances()} instances")
 
@@ -161,19 +163,26 @@ for name in common:
             change[3] += removed.area() * release.dbu ** 2
             continue
         xor = release_region ^ eco_region
+        release_count, eco_count = release_shapes.size(), eco_shapes.size()
         if key in excepted_layers and name == release.top.name and not xor.is_empty():
             inside = xor & except_region
             excepted[key] += inside.count()
             xor = xor - except_region
+
+            # shapes are counted outside the boxes alone
+            def outside(shapes):
+                return sum(1 for shape in shapes.each()
+                           if not any(shape.bbox().touches(box) for box in except_boxes))
+            release_count, eco_count = outside(release_shapes), outside(eco_shapes)
         where = f"in {name}" if name != release.top.name else ""
         if not xor.is_empty():
             differ(key, xor.count(), f"{first_location(release, xor)} {where}".strip())
         if text_count:
             texts = (release_texts - eco_texts) + (eco_texts - release_texts)
             differ(key, text_count, f"text {next(iter(texts))[0]!r} {where}".strip())
-        if xor.is_empty() and not text_count and release_shapes.size() != eco_shapes.size():
-            differ(key, abs(release_shapes.size() - eco_shapes.size()),
-                   f"{release_shapes.size()} shapes in release, {eco_shapes.size()} in eco {where}".strip())
+        if xor.is_empty() and not text_count and release_count != eco_count:
+            differ(key, abs(release_count - eco_count),
+                   f"{release_count} shapes in release, {eco_count} in eco {where}".strip())
 
     release_placements, release_origins = release.placements(release_cell)
     eco_placements, eco_origins = eco.placements(eco_cell)
