@@ -272,6 +272,40 @@ not checked by the block's sign-off, and their timing comes from the kit's
 Liberty views. Their BIST inputs are tied low and ``A_DLY`` is tied high in the
 netlist, as the memory map lists. Nothing at the chip may connect to them.
 
+Revision 2
+----------
+
+Release 1.4 adds revision 2 of both grades, ``aloe_dms_eco1`` and
+``aloe_dms_151mhz_eco1``, made in metal alone on the layouts of release 1.3.
+Its register map gains STATUS at 0x07, whose bit 0 (``SETTINGS_BUSY``) is 1
+while a written settings word has not yet reached the pixel domain, and ID[7:0]
+reads 2 in place of 1. The interface specification gives both revisions and
+the firmware steps: write the settings, read STATUS until bit 0 is 0, then
+start the frame.
+
+Firmware tells the revisions apart by ID[7:0], which reads 1 on release 1.3
+and 2 on revision 2. Bits 31:8 are the same on both. On revision 1 the read
+of 0x07 returns 0, so firmware that polls STATUS must check the ID first.
+
+Everything that the chip sees at the block's edge is unchanged: the ports,
+the pin places, layers and shapes, the outline and obstructions of the
+abstract (the views check holds each revision 2 LEF equal to its grade's
+release 1.3 LEF), the supply pins, the clocks, the clock trees and their
+sinks, the scan chains and the latency. The GDS differs from release 1.3's on
+Metal1 to Metal4 and Via1 to Via3 only, with the fill of those layers, and at
+151.2 MHz on one Metal5 wire of the register file and its fill. The cells and
+their places are release 1.3's.
+
+Revision 2 has its own timing models, netlist, parasitics and GDS, in
+``$(BUILD)/eco1/layout/views`` (``make eco-views``). Measured against release
+1.3's functional models at slow, typical and fast (126 MHz) and at slow
+(151.2 MHz), every port arc agrees within 6 ps. Only ``reg_clk``'s minimum
+period grows, from 3.94 to 4.54 ns at slow at 126 MHz, against its 20 ns
+period, because the new read paths are longer. The other models were held to
+each level's own static timing by the views check, within 10 ps, and not
+compared arc by arc with release 1.3's. A chip that takes revision 2 must take
+all of its views, not mix them with release 1.3's.
+
 What must not change
 --------------------
 
