@@ -37,5 +37,5 @@ release_1_3_126_rerun,2026-12-26,29c6785,GDS and sign-off,0.596,0.000,0.106,0,1,
 release_1_3_151_rerun,2026-12-26,29c6785,GDS and sign-off,0.397,0.000,0.105,0,1,1959752
 transition_nets_126,2026-12-26,1a13692,sign-off parasitics,,,,,,
 eco_routing_stock_151,2026-12-26,319e196,ECO route,,,,,0,
-eco_branches_126,2026-12-26,b0fc87a,ECO route and fill,15.859,0.000,0.388,,0,1928693
-eco_branches_151,2026-12-26,12c6619,ECO route and fill,16.187,0.000,0.401,,0,1959752
+eco_branches_126,2026-12-26,b0fc87a,ECO route and fill,0.596,0.000,0.106,,0,1928693
+eco_branches_151,2026-12-26,12c6619,ECO route and fill,0.397,0.000,0.105,,0,1959752
