@@ -200,6 +200,8 @@ module aloe_dms_tb;
   longint row_pixels = 0;
   longint row_cycles = 0;
   longint line_period = 0;
+  longint pixels_sent = 0;
+  bit [31:0] pixel_checksum = 0;
 
   // stabilized codes: on map_out inside the frame, and in the model at red and blue sites
   int map_out_codes[16];
@@ -383,6 +385,8 @@ module aloe_dms_tb;
     frame_record f;
     int row;
     int column;
+    pixels_sent += 2;
+    pixel_checksum = pixel_checksum * 32'd31 + 32'(data);
     if (last_input != null) begin
       if (last_input.next_accept == NEVER) begin
         last_input.next_accept = pix_cycle;
@@ -982,6 +986,17 @@ module aloe_dms_tb;
     return 1;
   endfunction
 
+  // Idle port values and random ready are drawn here, not from $urandom. Verilator keeps one $urandom
+  // sequence for all processes, so a draw in every pix_clk cycle would make the images depend on the period.
+  bit [31:0] cycle_random_state = 32'h2545_f491;
+
+  function automatic bit [31:0] cycle_random();
+    cycle_random_state ^= cycle_random_state << 13;
+    cycle_random_state ^= cycle_random_state >> 17;
+    cycle_random_state ^= cycle_random_state << 5;
+    return cycle_random_state;
+  endfunction
+
   // 0 always ready, 1 at random, 2 two cycles in three, 3 every other cycle
   function automatic bit sink_ready(int mode, int percent, ref int hold_low, ref int phase);
     if (hold_low > 0) begin
@@ -990,7 +1005,7 @@ module aloe_dms_tb;
     end
     phase++;
     case (mode)
-      1: return $urandom_range(99) < percent;
+      1: return cycle_random() % 100 < percent;
       2: return (phase % 3) != 0;
       3: return phase[0];
       default: return 1;
@@ -1094,9 +1109,9 @@ module aloe_dms_tb;
       raw_eol <= raw_items[0].eol;
     end else begin
       raw_valid <= 1'b0;
-      raw_data <= 24'($urandom);
-      raw_sof <= 1'($urandom);
-      raw_eol <= 1'($urandom);
+      raw_data <= 24'(cycle_random());
+      raw_sof <= 1'(cycle_random());
+      raw_eol <= 1'(cycle_random());
     end
     if (next_item(map_items, map_offering)) begin
       map_in_valid <= 1'b1;
@@ -1104,8 +1119,8 @@ module aloe_dms_tb;
       map_in_sof <= map_items[0].sof;
     end else begin
       map_in_valid <= 1'b0;
-      map_in_data <= {$urandom, $urandom};
-      map_in_sof <= 1'($urandom);
+      map_in_data <= {cycle_random(), cycle_random()};
+      map_in_sof <= 1'(cycle_random());
     end
     if (next_item(vector_items, vector_offering)) begin
       mv_valid <= 1'b1;
@@ -1113,8 +1128,8 @@ module aloe_dms_tb;
       mv_sof <= vector_items[0].sof;
     end else begin
       mv_valid <= 1'b0;
-      mv_data <= $urandom;
-      mv_sof <= 1'($urandom);
+      mv_data <= cycle_random();
+      mv_sof <= 1'(cycle_random());
     end
     rgb_ready <= sink_ready(rgb_mode, rgb_percent, rgb_hold_low, rgb_phase);
     map_out_ready <= sink_ready(map_out_mode, map_out_percent, map_out_hold_low, map_out_phase);
@@ -1550,6 +1565,20 @@ module aloe_dms_tb;
     end
   endtask
 
+  // stream rate into free slots
+  function automatic void check_stream_rate(stream_frame s, int limit, string name);
+    int slowest;
+    if (s == null || s.words.size() < 3) begin
+      fail({"too few ", name, " words to time"});
+      return;
+    end
+    slowest = 0;
+    for (int i = 0; i + 2 < s.words.size(); i++)
+      if (s.cycles[i + 2] - s.cycles[i] > slowest) slowest = int'(s.cycles[i + 2] - s.cycles[i]);
+    $display("%s words: %0d taken back to back, at most %0d cycles for two", name, s.words.size(), slowest);
+    if (slowest > limit) fail($sformatf("%s port took %0d cycles for two words into free slots", name, slowest));
+  endfunction
+
   // one frame with its map and vectors
   task automatic send_frame(traffic_t t);
     int maps;
@@ -1718,6 +1747,7 @@ module aloe_dms_tb;
     rate = real'(row_pixels) / real'(row_cycles);
     $display("line period %0d cycles, %0.3f pixels per cycle over the line", line_period, 1920.0 / line_period);
     if (line_period != 1120) fail($sformatf("line period %0d cycles, the raster's is 1120", line_period));
+    $display("pixels sent %0d checksum %08h", pixels_sent, pixel_checksum);
     $display("FIGURE pixels_per_cycle %0.3f", rate);
     $display("FIGURE cycles %0d", pix_cycle);
     if (rate < 2.0) fail($sformatf("%0.3f pixels per cycle", rate));
@@ -1973,6 +2003,15 @@ module aloe_dms_tb;
     for (int i = 0; i < 3; i++)
       send_frame(t);
     check_counters();
+
+    // both streams back to back into free slots and banks
+    // The vector port takes two words in three cycles, because its ready does not look ahead to the
+    // queue's next read as the map port's does.
+    t.dma_gap = 0;
+    send_frame(t);
+    check_stream_rate(map_frames[$], 2, "map");
+    check_stream_rate(vector_frames[$], 3, "vector");
+    check_counters();
   endtask
 
   // map and vector frames that begin before or after a raw_sof, and newer ones that replace older
@@ -2057,6 +2096,14 @@ module aloe_dms_tb;
     expect_maps_present = 1;
     for (int i = 0; i < 2; i++)
       send_frame(t);
+    drain();
+    check_counters();
+
+    // the tallest frame, whose 512 map rows carry the ring's row counts into their top bits
+    write_settings(64, 2048, 32'h07, {16'd40, 16'd1500});
+    settle();
+    t = plain_traffic(64, 2048);
+    send_frame(t);
     drain();
     expect_maps_present = 0;
     check_counters();
