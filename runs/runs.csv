@@ -39,3 +39,9 @@ transition_nets_126,2026-12-26,1a13692,sign-off parasitics,,,,,,
 eco_routing_stock_151,2026-12-26,319e196,ECO route,,,,,0,
 eco_branches_126,2026-12-26,b0fc87a,ECO route and fill,0.596,0.000,0.106,,0,1928693
 eco_branches_151,2026-12-26,12c6619,ECO route and fill,0.397,0.000,0.105,,0,1959752
+mutants_seed2_before,2026-12-26,67ef90e,sign-off mutants,,,,,,
+mutants_seed2_after,2026-12-26,6be11ff,sign-off mutants,,,,,,
+mutants_default_after,2026-12-26,6be11ff,sign-off mutants,,,,,,
+workload_image_126,2026-12-26,6be11ff,sign-off bench,,,,,,
+workload_image_151,2026-12-26,6be11ff,sign-off bench,,,,,,
+gatesim_tb_126,2026-12-26,6be11ff,sign-off gatesim,,,,,,
