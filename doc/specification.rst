@@ -260,9 +260,11 @@ Words after the end of a map or vector frame, and words before its first
 flagged word, are accepted and discarded.
 
 ``map_in_ready`` is high whenever the ring slot of the next word is free or
-the word is to be discarded, and ``mv_ready`` likewise for the vector banks. A
-slot or bank is freed as soon as the pixel rows that can read it have been
-stabilized.
+the word is to be discarded. ``mv_ready`` is registered from the fill of a
+short queue ahead of the vector banks and does not look ahead to that queue's
+next read, so even into free banks the vector port takes two words in any
+three cycles, not one in every cycle. A slot or bank is freed as soon as the
+pixel rows that can read it have been stabilized.
 
 The current map is sent on ``map_out`` as it is computed, in the format above.
 If the output queue is full when a word is complete, that word and the rest of
