@@ -10,7 +10,7 @@ aloe_dms,exceptions,13
 aloe_dms,hold_slack_ns,0.105501
 aloe_dms,max_delays_ns,7.936
 aloe_dms,period_ns,7.936
-aloe_dms,power_mw,112.62
+aloe_dms,power_mw,110.323
 aloe_dms,setup_slack_ns,0.595584
 aloe_dms,synth_cells,83212
 aloe_dms,timed_endpoints,66644
@@ -26,7 +26,7 @@ aloe_dms_151mhz,exceptions,13
 aloe_dms_151mhz,hold_slack_ns,0.104724
 aloe_dms_151mhz,max_delays_ns,6.613
 aloe_dms_151mhz,period_ns,6.613
-aloe_dms_151mhz,power_mw,160.025
+aloe_dms_151mhz,power_mw,131.791
 aloe_dms_151mhz,setup_slack_ns,0.396639
 aloe_dms_151mhz,synth_cells,85477
 aloe_dms_151mhz,timed_endpoints,66644
