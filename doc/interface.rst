@@ -141,6 +141,13 @@ settings write has come since that transfer began. When a read returns
 before it, so a frame whose ``raw_sof`` beat is accepted after that read's
 ``reg_ack`` runs on them.
 
+Note that even the first read that the bus allows after a settings write can
+return 0, because the transfer can end before it: at 151.2 MHz three pixel
+clock periods are shorter than one register clock period. The testbench saw
+this on 8 of 527 writes at 151.2 MHz over 17 seeds and never at 126 MHz.
+Firmware must therefore not wait for a 1 after a write. A 0 still means that
+the word is held.
+
 ``SETTINGS_BUSY`` reads 1 after a register reset, because the reset values are
 then still to be sent. It also reads 1 from the second ``reg_clk`` edge after
 the register domain sees a pixel reset, because the current settings are then
