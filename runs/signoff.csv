@@ -31,6 +31,9 @@ aloe_dms_151mhz,setup_slack_ns,0.396639
 aloe_dms_151mhz,synth_cells,85477
 aloe_dms_151mhz,timed_endpoints,66644
 aloe_dms_151mhz,wire_length_um,6.10929e+06
+aloe_dms_151mhz_eco1,bench_cycles,46263
+aloe_dms_151mhz_eco1,bench_latency_extra_cycles,19
+aloe_dms_151mhz_eco1,bench_pixels_per_cycle,2
 aloe_dms_151mhz_eco1,cell_area_um2,1.95975e+06
 aloe_dms_151mhz_eco1,core_area_um2,3.79988e+06
 aloe_dms_151mhz_eco1,die_area_um2,3.96844e+06
@@ -39,10 +42,14 @@ aloe_dms_151mhz_eco1,exceptions,13
 aloe_dms_151mhz_eco1,hold_slack_ns,0.104724
 aloe_dms_151mhz_eco1,max_delays_ns,6.613
 aloe_dms_151mhz_eco1,period_ns,6.613
+aloe_dms_151mhz_eco1,power_mw,131.791
 aloe_dms_151mhz_eco1,setup_slack_ns,0.396639
 aloe_dms_151mhz_eco1,synth_cells,85416
 aloe_dms_151mhz_eco1,timed_endpoints,66644
 aloe_dms_151mhz_eco1,wire_length_um,6.11066e+06
+aloe_dms_eco1,bench_cycles,46139
+aloe_dms_eco1,bench_latency_extra_cycles,19
+aloe_dms_eco1,bench_pixels_per_cycle,2
 aloe_dms_eco1,cell_area_um2,1.92869e+06
 aloe_dms_eco1,core_area_um2,3.79988e+06
 aloe_dms_eco1,die_area_um2,3.96844e+06
@@ -51,6 +58,7 @@ aloe_dms_eco1,exceptions,13
 aloe_dms_eco1,hold_slack_ns,0.105501
 aloe_dms_eco1,max_delays_ns,7.936
 aloe_dms_eco1,period_ns,7.936
+aloe_dms_eco1,power_mw,110.324
 aloe_dms_eco1,setup_slack_ns,0.595584
 aloe_dms_eco1,synth_cells,82724
 aloe_dms_eco1,timed_endpoints,66644
