@@ -12,9 +12,16 @@ File                   Contents
 =====================  ==========================================================================
 ``rtl.patch``          the register file of revision 2 (ID[7:0] reads 2, STATUS at 0x07)
 ``*.patch``            further patches, such as the testbench's, applied in name order
-``bench_runs.txt``     extra testbench runs, one line of plusargs each (may be absent)
-``eco.mk``             the build folders of the change, included by the Makefile
-``source.mk``          the targets below, included by ``eco.mk``
+``tb.patch``           the testbench of revision 2 (``eco/tb_checks.rst`` lists its checks)
+``bench_runs.txt``     extra testbench runs, one line of plusargs each (absent, since sign-off
+                       allows twelve runs and the design has twelve)
+``connections_*.txt``  each grade's gate-level change, by instance and pin, as
+                       ``scripts/eco_connections.py`` finds it on the release netlist
+``eco.mk``             the build folders and the layout, proof, views, checks and records of
+                       the change, included by the Makefile
+``source.mk``          the patched copy's targets below, included by ``eco.mk``
+``fill.mk``            the change's fill and its comparison with the release's GDS, and the
+                       floorplan check of the change
 =====================  ==========================================================================
 
 A patch is a unified diff made from the repository root against release 1.3
@@ -74,3 +81,29 @@ buffers        2,862        2,607        2,023            2,130
 registers      15,920       15,920       15,920           15,920
 area_um2       2,605,648    2,597,990    2,633,934        2,634,345
 =============  ===========  ===========  ===============  ===============
+
+Layout targets
+--------------
+
+==================================  ==========================================================
+Target                              Does
+==================================  ==========================================================
+``make eco-base``                   stops unless the grade's final DEF is release 1.3's
+``make eco-connections``            finds the connection list anew and holds it to the
+                                    committed one
+``make eco-layout``                 connects the spares, routes the change's own nets, joins
+                                    them into the release DEF and checks the result
+``make eco-fill``                   fills the change's GDS by the release's rules and holds
+                                    every other layer to the release's GDS
+``make eco-views``                  the hand-off views of the change, abstract held to the
+                                    release's
+``make eco-equivalence``            the change's netlist against the patched RTL
+``make eco-frozen``                 sign-off's frozen check of the change
+``make eco-checks``                 the project's own checks of the change
+``make eco-cases``                  the bad cases of the change's own checks
+``make eco-timing``, ``eco-spares``  the figures of the change's run record
+``make eco-signoff-all``            the change's whole sign-off run
+==================================  ==========================================================
+
+The method, its figures and what failed on the way are in
+``runs/eco_revision2.rst``.
