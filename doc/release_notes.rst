@@ -1,6 +1,80 @@
 Aloe-DMS release notes
 ======================
 
+Version 1.4
+-----------
+
+Version 1.4 adds revision 2 of both grades, ``aloe_dms_eco1`` and
+``aloe_dms_151mhz_eco1``, made in metal alone on the layouts of release 1.3,
+which are taken as taped out. Revision 2 has a STATUS register at 0x07, whose
+``SETTINGS_BUSY`` bit tells firmware when written settings have reached the
+pixel domain, and ID[7:0] reads 2. The two release 1.3 levels stay as they
+are, with a revised testbench, and are signed off beside the revision 2
+levels.
+
+Release 1.4 is commit ``efd41b4``. ``make signoff`` in a checkout of it gave
+``SIGNOFF OPEN`` for ``aloe_dms_151mhz``, ``aloe_dms_eco1`` and
+``aloe_dms_151mhz_eco1``, with TM2.c as the only failing rule, which
+``signoff/pending`` lists under each level, and every own check of all four
+levels passed. The 126 MHz grade's run was killed for memory by a CI run
+started beside it, and its whole sign-off run alone in the same checkout
+gave ``SIGNOFF OPEN`` the same way. The checkout's layouts were built by make there from a fresh
+clone of ``9c2a2a6``, whose flow, RTL and constraints are those of
+``efd41b4``, and the release DEFs are release 1.3's byte for byte
+(``runs/release_1_4.rst``). Later commits change documents and records.
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+- Revision 2: ``eco/rtl.patch`` and ``eco/tb.patch`` on a copy of the release
+  sources, and each grade's connection list of 11 spare gates, found on the
+  release netlist by ``scripts/eco_connections.py``. The change is routed on
+  each grade's final database with only its own nets taken up, joined into the
+  release DEF, and checked by the router's rules, by a net-by-net comparison
+  with the release DEF and by a layer-by-layer comparison of the filled GDS
+  with the release's (``runs/eco_revision2.rst``).
+- Sign-off configurations of the two revision 2 levels, with their own locked
+  limits, a ``[frozen]`` table started on the rebuilt release 1.3 DEF and goals
+  of no cell added, removed, moved or resized and no net rerouted beyond the
+  change's own.
+- The testbench draws idle port values and random ready from its own
+  generator, so the workload's image is the same at both grades' periods, and
+  the power of the two grades is now 110.3 and 131.8 mW on the same pixels
+  (``runs/power_grades.rst``). New checks of the map and vector ports' rate and
+  a 64 x 2,048 frame kill two survivors of a second draw of mutants
+  (``runs/mutants_seed2.rst``).
+- The specification gives the vector port's rate into free banks as the RTL
+  has it, and the interface specification both register maps.
+- The 67 nets above the flow's transition limit are traced to the tie-high
+  buffer tree (``runs/transition_nets.rst``), with its fix for the next
+  rebuild.
+- ``make signoff`` signs off the four levels in turn and runs every level's own
+  checks. CI adds each grade's revision 2: the patched testbench, the change,
+  its views, its proof and bad case, sign-off's frozen check and its records.
+
+Figures
+~~~~~~~
+
+=============================  ==============  ==============  ==============  ==============
+Figure                         126 MHz         151.2 MHz       rev. 2, 126     rev. 2, 151.2
+=============================  ==============  ==============  ==============  ==============
+Setup at slow                  +0.596 ns       +0.397 ns       +0.596 ns       +0.397 ns
+Hold at fast                   +0.106 ns       +0.105 ns       +0.106 ns       +0.105 ns
+Power, typical, workload       110.3 mW        131.8 mW        110.3 mW        131.8 mW
+Synthesized cells              83,212          85,477          82,724          85,416
+Cells added, moved, resized    -               -               0               0
+Nets rerouted                  -               -               28              27
+=============================  ==============  ==============  ==============  ==============
+
+Open items
+~~~~~~~~~~
+
+- TM2.c stands in ``signoff/pending`` for all four levels.
+- At 151.2 MHz revision 2 changes one Metal5 wire, two Via4 and 22 Metal5 fill
+  pieces where the cut next value of ``reg_rdata[0]`` ran, beside Metal1 to
+  Metal4 and Via1 to Via3.
+- The README lists the others.
+
 Version 1.3
 -----------
 

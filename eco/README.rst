@@ -101,7 +101,8 @@ Target                              Does
 ``make eco-frozen``                 sign-off's frozen check of the change
 ``make eco-checks``                 the project's own checks of the change
 ``make eco-cases``                  the bad cases of the change's own checks
-``make eco-timing``, ``eco-spares``  the figures of the change's run record
+``make eco-timing``                 the new paths' timing for the change's run record
+``make eco-spares``                 the spares and nets of the change for its run record
 ``make eco-signoff-all``            the change's whole sign-off run
 ==================================  ==========================================================
 

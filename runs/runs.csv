@@ -45,3 +45,7 @@ mutants_default_after,2026-12-26,6be11ff,sign-off mutants,,,,,,
 workload_image_126,2026-12-26,6be11ff,sign-off bench,,,,,,
 workload_image_151,2026-12-26,6be11ff,sign-off bench,,,,,,
 gatesim_tb_126,2026-12-26,6be11ff,sign-off gatesim,,,,,,
+release_1_4_151,2026-12-27,efd41b4,GDS and sign-off,0.397,0.000,0.105,0,1,1959752
+release_1_4_126_eco1,2026-12-27,efd41b4,GDS and sign-off,0.596,0.000,0.106,0,1,1928693
+release_1_4_151_eco1,2026-12-27,efd41b4,GDS and sign-off,0.397,0.000,0.105,0,1,1959752
+release_1_4_126,2026-12-27,efd41b4,GDS and sign-off,0.596,0.000,0.106,0,1,1928693
