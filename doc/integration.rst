@@ -26,12 +26,12 @@ their places, the clock trees and the routes. The chip must use each grade's
 own Liberty, SPEF and netlist, and never mix views of the two grades.
 
 ========================================  ==================  ==================
-Figure (release 1.3 sign-off runs)        126 MHz             151.2 MHz
+Figure (release 1.4 sign-off runs)        126 MHz             151.2 MHz
 ========================================  ==================  ==================
 ``pix_clk`` period in the views           7.936 ns            6.613 ns
 Synthesized cells                         83,212              85,477
-Power, typical corner, workload           112.6 mW            160.0 mW
-Static IR drop                            0.048%              0.066%
+Power, typical corner, workload           110.3 mW            131.8 mW
+Static IR drop                            0.048%              0.058%
 ``pix_clk`` mean insertion, slow / fast   2.307 / 0.990 ns    2.347 / 0.990 ns
 ``reg_clk`` mean insertion, slow / fast   0.931 / 0.399 ns    0.893 / 0.394 ns
 SRAM read lead, slow / fast               1.29-1.31 / 0.48    1.29-1.33 / 0.49
