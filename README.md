@@ -288,13 +288,10 @@ levels take 33 min from nothing.
 CI runs `make test` (`.ci/run`, which installs the packages that the scripts
 use, `patch` among them) with an empty `HOME`. It takes both grades in full,
 side by side, and each grade's revision 2 on the layout that it routed. On a
-fresh clone of commit `3ffec48`, before revision 2, with nothing else running
-it passed in 20 min 14 s. A local run of the release 1.4 commit was stopped
-in its fourth step, because it starved the sign-off run of memory, so
-the time with revision 2 was not measured. Its revision 2 steps were run one
-by one on the working build in the same mode (views on the unfilled GDS), and
-each passed in under 2 minutes a grade; sign-off's frozen check took 2 to
-9 minutes. The equivalence proof runs in two steps (`tools/README.rst`) and
+fresh clone of commit `3bf9b0c` (release 1.4's content with its records) with
+nothing else running it passed in 26 min 55 s, revision 2 included. An
+earlier local run, started beside the release sign-off, was stopped because it
+starved that run of memory. The equivalence proof runs in two steps (`tools/README.rst`) and
 took 24 and 19 seconds for the two grades. Of sign-off it runs the lock,
 design, bench, coverage, mutant and layout checks (placement, macros, grid,
 routing, slack) and revision 2's frozen check, and it leaves to
