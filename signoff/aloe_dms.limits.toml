@@ -102,3 +102,8 @@ max = 19
 [[goal]]
 figure = "die_area_um2"
 max = 3968442
+
+# release 2.0: at least 10% below release 1.4's 110.32 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max = 99.3
