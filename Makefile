@@ -76,7 +76,6 @@ PLACED_DEF ?= $(BUILD)/layout/placed.def
 FINAL_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 include tests/netlist.mk
 include flow/records.mk
-include eco/eco.mk
 
 # cell counts at each accepted DIRECTIONS value
 DIRECTIONS_VALUES := 4 8 12
@@ -198,7 +197,7 @@ LAYOUT_TEST_TARGET ?= views
 SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack
 COMMON_TEST_STEPS := check-generated signoff-bench register-checks signoff-mutants
 GRADE_TEST_STEPS := synth $(LAYOUT_TEST_TARGET) eqcheck equivalence-case early check-macros check-tm2 scan-sim xcheck \
-  signoff-layout $(ECO_TEST_STEPS)
+  signoff-layout
 LAST_TEST_STEPS := check-floorplan-grades check-floorplan-cases check-fill-cases
 # the metal fill and the kit's decks are left to make signoff, so the views and
 # the TopMetal2 check here take the unfilled gds, which the fill never changes
@@ -240,9 +239,9 @@ signoff-layout:
 
 # both grades rebuilt side by side and signed off in full, one whole sign-off
 # run at a time, with the project's own checks beside them
-SIGNOFF_LAYOUT_STEPS := synth views eqcheck eco-views eco-equivalence
-SIGNOFF_STEPS := signoff-grades signoff-eco-grades check-floorplan-grades check-macros-grades check-tm2-grades \
-  check-fill-cases scan-sim-grades xcheck-grades eco-checks-grades eco-cases-grades
+SIGNOFF_LAYOUT_STEPS := synth views eqcheck
+SIGNOFF_STEPS := signoff-grades check-floorplan-grades check-macros-grades check-tm2-grades \
+  check-fill-cases scan-sim-grades xcheck-grades
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-layouts || failed="$$failed signoff-layouts"; \
@@ -261,14 +260,10 @@ SIGNOFF_RUN_OPTIONS ?=
 signoff-all:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTIONS)
 
-.PHONY: signoff-grades signoff-eco-grades check-macros-grades check-tm2-grades scan-sim-grades xcheck-grades \
-  eco-checks-grades eco-cases-grades
+.PHONY: signoff-grades check-macros-grades check-tm2-grades scan-sim-grades xcheck-grades
 signoff-grades: GRADE_STEP = signoff-all
-signoff-eco-grades: GRADE_STEP = eco-signoff-all
-check-macros-grades check-tm2-grades scan-sim-grades xcheck-grades eco-checks-grades eco-cases-grades: \
-  GRADE_STEP = $(patsubst %-grades,%,$@)
-signoff-grades signoff-eco-grades check-macros-grades check-tm2-grades scan-sim-grades xcheck-grades \
-  eco-checks-grades eco-cases-grades:
+check-macros-grades check-tm2-grades scan-sim-grades xcheck-grades: GRADE_STEP = $(patsubst %-grades,%,$@)
+signoff-grades check-macros-grades check-tm2-grades scan-sim-grades xcheck-grades:
 	@failed=""; \
 	for grade in $(GRADES); do \
 	  echo "== $(GRADE_STEP) $$grade $$(date +%T)"; \

@@ -62,6 +62,7 @@ package aloe_dms_model_pkg;
   localparam bit [7:0] ADDR_FRAMES = 8'h04;
   localparam bit [7:0] ADDR_MISSES = 8'h05;
   localparam bit [7:0] ADDR_DROPS = 8'h06;
+  localparam bit [7:0] ADDR_STATUS = 8'h07;
 
   localparam bit [31:0] CONTROL_RESET = 32'h0000_0007;
   localparam bit [31:0] GEOMETRY_RESET = {4'd0, 12'd1080, 4'd0, 12'd1920};
