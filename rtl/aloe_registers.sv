@@ -67,6 +67,29 @@ module aloe_registers #(
     .rst_n     (reg_reset_seen_n)
   );
 
+  // The pin asserts each of those at once, at any point of the cycle, so each
+  // is registered once more in the clock that uses it: every register that it
+  // enables, clears or selects then sees one value, which changes only at that
+  // clock's rising edge. Only the two flops below take the unregistered nets.
+  logic pix_reset_sampled_n;
+  logic reg_reset_sampled_n;
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      pix_reset_sampled_n <= 1'b0;
+    end else begin
+      pix_reset_sampled_n <= pix_reset_seen_n;
+    end
+  end
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      reg_reset_sampled_n <= 1'b0;
+    end else begin
+      reg_reset_sampled_n <= reg_reset_seen_n;
+    end
+  end
+
   // port capture
   logic        port_request;
   logic        port_write;
@@ -201,7 +224,7 @@ module aloe_registers #(
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       status_copy <= '0;
-    end else if (!pix_reset_seen_n) begin
+    end else if (!pix_reset_sampled_n) begin
       status_copy <= '0;
     end else if (status_arrived) begin
       status_copy <= status_hold;
@@ -277,7 +300,7 @@ module aloe_registers #(
   end
 
   assign settings_done  = settings_busy && settings_ack_reg != settings_ack_last;
-  assign settings_start = reg_ready && pix_reset_seen_n && settings_pending && (!settings_busy || settings_done);
+  assign settings_start = reg_ready && pix_reset_sampled_n && settings_pending && (!settings_busy || settings_done);
 
   // a register reset leaves the reset values pending, and a pixel reset the current ones
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
@@ -289,12 +312,12 @@ module aloe_registers #(
       if (settings_start) begin
         settings_request <= !settings_request;
       end
-      if (settings_write || !pix_reset_seen_n) begin
+      if (settings_write || !pix_reset_sampled_n) begin
         settings_pending <= 1'b1;
       end else if (settings_start) begin
         settings_pending <= 1'b0;
       end
-      if (!pix_reset_seen_n) begin
+      if (!pix_reset_sampled_n) begin
         settings_busy <= 1'b0;
       end else if (settings_start) begin
         settings_busy <= 1'b1;
@@ -340,7 +363,7 @@ module aloe_registers #(
   end
 
   assign status_arrived = status_busy && status_ready_reg != status_ready_last;
-  assign status_start   = reg_ready && pix_reset_seen_n && (!status_busy || status_arrived);
+  assign status_start   = reg_ready && pix_reset_sampled_n && (!status_busy || status_arrived);
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -350,7 +373,7 @@ module aloe_registers #(
       if (status_start) begin
         status_request <= !status_request;
       end
-      status_busy <= status_start || (status_busy && pix_reset_seen_n);
+      status_busy <= status_start || (status_busy && pix_reset_sampled_n);
     end
   end
 
@@ -390,7 +413,7 @@ module aloe_registers #(
     end
   end
 
-  assign settings_arrived = pix_ready && reg_reset_seen_n && settings_request_pix != settings_request_last;
+  assign settings_arrived = pix_ready && reg_reset_sampled_n && settings_request_pix != settings_request_last;
 
   // the word is loaded a cycle after its toggle arrives, and dropped if the
   // register reset is seen in that cycle, because it may have met the reset
@@ -402,7 +425,7 @@ module aloe_registers #(
     end
   end
 
-  assign settings_taken = settings_taking && reg_reset_seen_n;
+  assign settings_taken = settings_taking && reg_reset_sampled_n;
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
@@ -468,7 +491,7 @@ module aloe_registers #(
     end
   end
 
-  assign status_asked = pix_ready && reg_reset_seen_n && status_request_pix != status_request_last;
+  assign status_asked = pix_ready && reg_reset_sampled_n && status_request_pix != status_request_last;
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
