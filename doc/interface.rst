@@ -109,8 +109,11 @@ ID[7:0]. ``WIDTH`` is stored rounded down to a multiple of 4 and
 clamped to 64 to 2,048, and ``HEIGHT`` clamped to 8 to 2,048. The counters of
 0x04 to 0x06 are kept in the pixel domain, saturate at 65,535 and are cleared by
 a pixel-domain reset. Their register copies are renewed continuously, each
-within 40 ``reg_clk`` cycles of a change, and read 0 while the register domain
-sees the pixel domain's reset. MISSES counts pixel rows only while ``MAP_EN``
+within 40 ``reg_clk`` cycles of a change. The copies are cleared at the second
+``reg_clk`` edge after ``pix_rst_n`` falls and at every edge while the register
+domain sees the pixel domain's reset (see Resets), so a read whose data is
+captured at the third edge or later returns 0 until they are renewed, and one
+captured earlier returns whole values. MISSES counts pixel rows only while ``MAP_EN``
 is 1: each pixel row in which some block's map row is missing (every row of a
 frame that has no map) in 15:0, and each pixel row whose vector block row is
 missing (every row of a frame that has no vectors) in 31:16.
@@ -149,10 +152,11 @@ Firmware must therefore not wait for a 1 after a write. A 0 still means that
 the word is held.
 
 ``SETTINGS_BUSY`` reads 1 after a register reset, because the reset values are
-then still to be sent. It also reads 1 from the second ``reg_clk`` edge after
-the register domain sees a pixel reset, because the current settings are then
-sent again. A read whose data is captured at the first of these edges can still
-return 0, since the flag is set at that edge.
+then still to be sent. It also reads 1 in a read whose data is captured at the
+third ``reg_clk`` edge after ``pix_rst_n`` falls or later, because the current
+settings are then sent again (the register domain sees the pixel reset from
+the first of these edges, see Resets). A read whose data is captured at the
+second edge can still return 0, since the flag is set at that edge.
 
 Firmware that must know the first frame to run on new settings proceeds as
 follows in revision 2:
@@ -184,18 +188,26 @@ drives low, so no port accepts or offers a transfer. A domain's logic leaves
 reset two of its own cycles after its pin rises, and accepts a transfer from
 then on.
 
-Each domain also sees the other's reset, asserted at once and released through
-its own synchronizer. While it does, it starts no transfer to the other
-domain, ignores the other's handshake signals, and afterwards takes the other
-side's present handshake state as its reference. A reset of one domain alone
-therefore neither makes nor loses a transfer. After its own reset a domain
-likewise takes the other side's synchronized handshake state as its reference
-once its synchronizers have refilled (three of its cycles), and starts or
-takes no transfer before then. The settings word in transfer is held in
-registers that no reset clears, and a word that the pixel domain captures
-while it sees the register domain's reset, or in the cycle before, is
-discarded. A register request that is high when the register logic leaves
-reset is taken once.
+Each domain also sees the other's reset. The other domain's pin is taken
+through a two-stage synchronizer in this domain's clock, which it asserts at
+once, and the synchronizer's output is registered once more, so that the
+domain's logic sees it only at its own rising edges. A domain sees the other's
+reset in every cycle that begins at its first rising edge at which the other
+pin is low, and up to its third rising edge after the pin rises. A pin that
+changes within a flip-flop's setup and hold window of an edge counts from the
+next edge. While a domain sees the other's reset, it starts no transfer to
+the other domain, ignores the other's handshake signals, and afterwards takes
+the other side's present handshake state as its reference. A reset of one
+domain alone therefore neither makes nor loses a transfer. After its own reset
+a domain likewise takes the other side's synchronized handshake state as its
+reference once its synchronizers have refilled (three of its cycles), and
+starts or takes no transfer before then. The settings word in transfer is held
+in registers that no reset clears. The pixel domain loads it at the end of its
+capture cycle, the cycle after the toggle arrives, and discards it if it sees
+the register domain's reset in the arrival or the capture cycle. A word whose
+capture cycle began before the first ``pix_clk`` edge at which ``reg_rst_n``
+is low is loaded whole. A register request that is high when the register
+logic leaves reset is taken once.
 
 =====================  =========================================================================
 Reset                  Outcome
