@@ -66,13 +66,17 @@ The order of RGB beats and map words is raster order. A frame on ``rgb`` is
 always whole: ``H`` rows of ``W / 2`` beats, the first with ``rgb_sof`` and
 the last of each row with ``rgb_eol``.
 
+A map frame of more than 16 rows, or a vector frame of more than two block
+rows, is taken whole only as its raw frame runs. The DMA must not wait for it
+before the frame's ``raw_sof`` beat is sent.
+
 Register port
 -------------
 
 A request is ``reg_req`` high with ``reg_write``, ``reg_addr`` and
 ``reg_wdata``, all held until ``reg_ack``. ``reg_ack`` is high for one cycle,
-two to four cycles after the request is first seen, with ``reg_rdata`` valid for
-a read. The requester then drops ``reg_req`` for at least one cycle before the
+with ``reg_rdata`` valid for a read. It rises at the second rising edge of
+``reg_clk`` after the first one that samples ``reg_req`` high. The requester then drops ``reg_req`` for at least one cycle before the
 next request; a request that stays high after its ``reg_ack`` is not taken
 again. A write to a read-only or unused address is acknowledged and ignored,
 and a read of an unused address returns 0.
@@ -132,8 +136,9 @@ together at that frame. A write whose ``reg_ack`` comes at least 16 ``reg_clk``
 cycles before a frame's ``raw_sof`` beat is accepted takes effect at that frame.
 A write acknowledged after the ``raw_sof`` beat is accepted takes effect at the
 next frame. One in between takes effect at that frame or the next, which is
-free, and never in part. After a pixel reset, a frame whose ``raw_sof`` beat is accepted at least
-1 us after ``pix_rst_n`` rises runs on the current settings.
+free, and never in part. After a pixel reset, a write takes effect at a frame
+whose ``raw_sof`` beat is accepted at least 1 us after ``pix_rst_n`` rises and
+at least 16 ``reg_clk`` cycles after the write's ``reg_ack``.
 
 In revision 2, ``SETTINGS_BUSY`` in STATUS shows whether the pixel domain holds
 the settings. Every write to CONTROL, GEOMETRY or THRESHOLD sets it, also one
@@ -184,9 +189,11 @@ ends can be lost, and the pixel side then keeps the reset settings. Resets in
 function are taken with ``test_mode`` low.
 
 While a domain is in reset it holds every valid, ready and ``reg_ack`` that it
-drives low, so no port accepts or offers a transfer. A domain's logic leaves
-reset two of its own cycles after its pin rises, and accepts a transfer from
-then on.
+drives low, so no port accepts or offers a transfer. With the pin rising in
+cycle ``n`` of the domain's clock, the logic leaves reset after the edge that
+starts cycle ``n + 2``. Its readys are first high and a transfer can first
+move in cycle ``n + 3``, and ``reg_req`` is first sampled at the edge that
+starts cycle ``n + 3``.
 
 Each domain also sees the other's reset. The other domain's pin is taken
 through a two-stage synchronizer in this domain's clock, which it asserts at
@@ -218,9 +225,11 @@ Reset                  Outcome
                        current settings again, which take effect at the next frame; a frame
                        that starts before they arrive runs on the reset values.
 ``reg_rst_n`` alone    The registers return to their reset values and are sent to the pixel
-                       domain, which takes them at the next frame. The counter copies read 0
-                       until renewed, within 40 ``reg_clk`` cycles of the reset's end.
-                       Traffic on the streams goes on unchanged.
+                       domain. A frame whose ``raw_sof`` beat is accepted at least 1 us after
+                       ``reg_rst_n`` rises runs on the reset values, or on later writes by the
+                       16-cycle rule. The counter copies read 0 until renewed, within 40
+                       ``reg_clk`` cycles of the reset's end. Traffic on the streams goes on
+                       unchanged.
 both                   Both of the above.
 =====================  =========================================================================
 

@@ -242,9 +242,7 @@ Availability is decided once for each pixel row. Pixel row ``y`` is stabilized
 while input row ``y + 2`` enters (see `Timing at the ports`_), in the cycle
 ``a(y + 2, 0)`` defined there. A map row, or a vector block row, is present for
 pixel row ``y`` if its last word was accepted in a cycle before ``a(y + 2, 0)``
-and it belongs to the frame's associated map or vector frame. When the first
-beat of row ``y + 2`` was accepted right after the previous row's last beat and
-waited in the input queue, the cut-off moves two cycles later with it. A map row that is
+and it belongs to the frame's associated map or vector frame. A map row that is
 missing is missing for all pixels of that row that need it.
 
 Each raw frame is associated with at most one map frame and one vector frame:
@@ -262,12 +260,23 @@ flagged word, are accepted and discarded.
 ``map_in_ready`` is high whenever the ring slot of the next word is free or
 the word is to be discarded. ``mv_ready`` is registered from the fill of a
 short queue ahead of the vector banks and does not look ahead to that queue's
-next read, so even into free banks the vector port takes two words in any
-three cycles, not one in every cycle. A slot or bank is freed as soon as the
-pixel rows that can read it have been stabilized.
+next read. Into free banks the vector port therefore takes two words in any
+three cycles while no pixel row is stabilized. While rows are, each 16-pixel
+block's vector read takes the single-port macro for a cycle ahead of the
+queue, and the port takes at least one word in any three cycles (five in eight
+along a row and four in eight at a row start).
+
+The ring holds 16 map rows and the vector banks two block rows. Slots and
+banks are freed in the order in which they were filled, each once the pixel
+rows that can read it have been stabilized and those filled before it are
+free. A map or vector frame that is replaced, or that its raw frame cannot use
+(decided at the start of that frame's row 1), gives its room back only then,
+at the latest once the running frame's last pixel row has looked up its map
+and vectors. No word is lost.
 
 The current map is sent on ``map_out`` as it is computed, in the format above.
-If the output queue is full when a word is complete, that word and the rest of
+The output queue holds four words besides the one offered on ``map_out``. If
+the queue is full when a word is complete, that word and the rest of
 the frame's map are dropped and counted, and sending starts again with the next
 frame's first word, which carries ``map_out_sof``. The words that are sent are
 always an exact prefix of the frame's map. Which word is the first one dropped
@@ -332,17 +341,20 @@ This holds whenever no raw beat is accepted in the two cycles after the last
 beat of a row, which every raster with horizontal blanking meets. ``L`` is
 fixed by the RTL, at most 24, and given in `Latency`_.
 
-``raw_ready`` comes from a flip-flop, so it decides a cycle ahead. It is low
-while no output credit is free, counting the beats that it may still take
-before it sees them, in the second and third cycles after the one that
-accepted a row's last beat, and from a frame's last beat until that frame's
-last RGB beat is ready to leave. While the next beat would be a frame's last,
-or only one credit is free, it is high in at most every other cycle, so that
-no beat can follow the one it takes. Otherwise it is high while the input is in
-a frame or waiting for one. A beat
-accepted in the cycle right after a row's last beat is held in a short input
-queue, so nothing is lost, but its row then runs two cycles later than the rule
-above gives until the next gap. ``rgb_ready`` low never stops the pipeline.
+``raw_ready`` comes from a flip-flop, so it decides a cycle ahead. It can be
+high in cycle ``n + 1`` only if the credits held at the start of cycle ``n``,
+less one for each beat in the port register and in the input queue and one
+more if ``raw_ready`` is high in cycle ``n``, leave at least one free. It is
+low in the second and third cycles after the one that accepted a row's last
+beat, and from a frame's last beat until that frame's last RGB beat is ready
+to leave, and high again from the next cycle. While the next beat would be a
+frame's last, or only one credit is free, it is high in at most every other
+cycle, so that no beat can follow the one it takes. Otherwise it is high while
+the input is in a frame or waiting for one. A beat accepted in the cycle right
+after a row's last beat is held in a short input queue, so nothing is lost.
+For such a beat, ``a(r, c)`` is two cycles after its acceptance. Only that
+beat waits, since ``raw_ready`` is low in the next two cycles. ``rgb_ready``
+low never stops the pipeline.
 
 ``rgb_ready`` and ``map_out_ready`` arrive late in the cycle, so each drives
 nothing but one select in front of every flip-flop that it affects. The select
