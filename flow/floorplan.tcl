@@ -122,6 +122,17 @@ foreach {side bottom} $channels {
   $blockage setSoft
 }
 
+# every wire between the pocket below the east column and the rest of the
+# core turns round the vector macro's south-west corner, so no cell is placed
+# in the corner's gcells, whose tracks those wires need
+set corner_box [[$block findInst $macros(vec)] getBBox]
+set corner_x [expr {[$corner_box xMin] / double($dbu)}]
+set corner_y [expr {[$corner_box yMin] / double($dbu)}]
+lassign $corner_keepout corner_width corner_height
+odb::dbBlockage_create $block [expr {round(($corner_x - $corner_width) * $dbu)}] \
+  [expr {round(($corner_y - $corner_height) * $dbu)}] [expr {round($corner_x * $dbu)}] \
+  [expr {round(($corner_y + $corner_height) * $dbu)}]
+
 source $flow_dir/pins.tcl
 
 source $flow_dir/scan.tcl

@@ -62,6 +62,8 @@ set macro_halo_y 4.0
 # in a channel reached the next channel through the die margin and overflowed
 # the mouths, and the buffers of later stages still go into the channels
 set mouth_depth 416.64
+# keep-out at the vector macro's south-west corner, width and half height
+set corner_keepout {40.0 14.4}
 
 # pins
 set north_pin_layer Metal4
@@ -111,7 +113,7 @@ set max_data_slew 0.6
 
 # placement
 set place_density 0.70
-set pocket_density 60
+set pocket_density 50
 set place_seed 1
 set loop_registers {u_stabilizer.stab_out_code*}
 # the gradient's directions placed in tiles, in so many rows (0 for none),
