@@ -2504,6 +2504,91 @@ module aloe_dms_tb;
     end
   endtask
 
+  // points in a cycle at which a reset falls: 10, 50 and 90% of the period, and just before the next edge
+  localparam int CYCLE_POINTS = 4;
+  localparam realtime EDGE_MARGIN_NS = 0.003;
+
+  function automatic realtime cycle_point(int point, realtime period);
+    case (point)
+      0: return 0.1 * period;
+      1: return 0.5 * period;
+      2: return 0.9 * period;
+      default: return period - EDGE_MARGIN_NS;
+    endcase
+  endfunction
+
+  // A write's word is captured in the pix_clk cycle that begins at the third rising edge after the
+  // reg_clk edge that follows its reg_ack. The register reset falls in the cycles that begin at the second
+  // to fourth of those edges, so that a pix_clk edge at the same time as the reg_clk edge cannot make it
+  // miss the capture cycle.
+  task automatic register_resets_in_capture();
+    traffic_t t;
+    t = plain_traffic(64, 8);
+    t.start_gap = 4;
+    for (int point = 0; point < CYCLE_POINTS; point++)
+      for (int cycle = 2; cycle <= 4; cycle++) begin
+        bit [31:0] control;
+        int started;
+        drain();
+        started = frames_started;
+        queue_dma(t);
+        queue_raw_image(t, make_image(64, 8, -1));
+        wait_input(started, 2 * 32);
+        control = reg_control;
+        control[5:4] = reg_control[5:4] + 2'd1;
+        fork
+          reg_write_value(ADDR_CONTROL, control);
+          begin
+            @(posedge reg_ack);
+            @(posedge reg_clk);
+            repeat (cycle) @(posedge pix_clk);
+            #(cycle_point(point, pix_period));
+            if (input_frame == null) fail("bench: no frame running at the register reset");
+            register_reset_with_access(RESET_NS);
+          end
+        join
+        reg_write_value(ADDR_GEOMETRY, {16'd8, 16'd64});
+        settle();
+      end
+    check_counters();
+  endtask
+
+  // The register side starts its transfers again at its third edge after the pixel reset ends, and a
+  // status copy then arrives every three or four reg_clk cycles. Each pixel reset falls in one of the
+  // twelve cycles from that edge, with raw beats and slow map and vector streams running. The beats carry
+  // no raw_sof, because a frame started within 1 us of the release would leave its size open.
+  task automatic pixel_resets_in_status_arrival();
+    traffic_t t;
+    traffic_t slow;
+    t = plain_traffic(64, 8);
+    t.start_gap = 0;
+    slow = t;
+    slow.dma_gap = 30;
+    slow.map_row_gap = 60;
+    slow.vector_row_gap = 60;
+    drain();
+    for (int point = 0; point < CYCLE_POINTS; point++)
+      for (int cycle = 0; cycle < 12; cycle++) begin
+        raw_abort = 1;
+        fork
+          pixel_reset(RESET_NS);
+          begin
+            #(RESET_NS / 2.0);
+            queue_stray_beats(64);
+            if (map_items.size() == 0 && vector_items.size() == 0) queue_dma(slow);
+          end
+        join
+        repeat (3 + cycle) @(posedge reg_clk);
+        #(cycle_point(point, reg_period));
+      end
+    raw_abort = 1;
+    pixel_reset(RESET_NS);
+    settle();
+    for (int i = 0; i < 2; i++)
+      send_frame(t);
+    check_counters();
+  endtask
+
   // a reset started in each cycle of a settings transfer, after odd and even numbers of transfers
   task automatic test_reset_sweep();
     traffic_t t;
@@ -2539,6 +2624,8 @@ module aloe_dms_tb;
           send_frame(t);
         end
     check_counters();
+    register_resets_in_capture();
+    pixel_resets_in_status_arrival();
   endtask
 
   // STATUS against the times of its causes, settings writes and both resets
@@ -2581,7 +2668,7 @@ module aloe_dms_tb;
   always @(negedge pix_rst_n) begin
     pixel_reset_fall = $realtime;
     pixel_reset_rise = NOT_YET;
-    status_cause = $realtime + reg_period;
+    status_cause = $realtime + 2 * reg_period;
     status_lost = test_mode;
   end
 
@@ -2616,8 +2703,10 @@ module aloe_dms_tb;
         settings_events[i].window = $realtime - settings_events[i].when;
   endfunction
 
-  // A read acknowledged on the first reg_clk edge after the pixel reset's fall may still return 0. The
-  // register side sees the release two cycles late, and the transfer then takes at least three more.
+  // A read captured on the first or second reg_clk edge after the pixel reset's fall may still return 0,
+  // because the register side sees the reset from the first edge and sets STATUS at the second. It sees
+  // the release up to its third edge after it (the first in test_mode), and the transfer then takes at
+  // least four more.
   function automatic void status_read(bit [31:0] data);
     realtime at;
     bit set;
@@ -2625,7 +2714,7 @@ module aloe_dms_tb;
     string causes;
     at = reg_edge;
     set = at < status_set_until ||
-          (at > pixel_reset_fall + reg_period && at < pixel_reset_rise + 5 * reg_period);
+          (at > pixel_reset_fall + 2 * reg_period && at < pixel_reset_rise + 5 * reg_period);
     clear = at >= status_clear_from && pix_rst_n && reg_rst_n && !status_lost;
     causes = $sformatf("last settings write %0.1f ns, pixel reset %0.1f ns, register reset released %0.1f ns",
                        status_write, pixel_reset_fall, register_reset_rise);
