@@ -169,6 +169,20 @@ proc scan_stitch {} {
     }
   }
 
+  # registers behind the memory units' capture gates, whose clock the read's
+  # lead delays
+  set lead_gates {}
+  foreach unit $::sram_units {
+    lappend lead_gates $unit.u_capture_gate.u_cell
+  }
+  foreach clock [array names flops] {
+    foreach flop $flops($clock) {
+      set inst [lindex $flop 0]
+      set driver [net_driver [[$inst findITerm CLK] getNet]]
+      set delayed($inst) [expr {$driver ne "NULL" && [[$driver getInst] getName] in $lead_gates}]
+    }
+  }
+
   set report [open $::layout_dir/scan_chains.txt w]
   foreach {clock chains} $::scan_chains {
     set count [llength $chains]
@@ -196,14 +210,27 @@ proc scan_stitch {} {
         }
       }
 
-      # no chain may end on a synchronizer's first stage
+      # A chain's first and last flops are port registers in function, so
+      # neither may be a register that the read's lead delays, which would
+      # stand out of the port registers' clock skew. No chain may end on a
+      # synchronizer's first stage either.
+      set head 0
+      while {$head < [llength $order] && $delayed([lindex $order $head])} {
+        incr head
+      }
+      if {$head == [llength $order]} {
+        error "chain $chain holds only registers behind capture gates"
+      }
+      if {$head != 0} {
+        set order [concat [list [lindex $order $head]] [lreplace $order $head $head]]
+      }
       set last [expr {[llength $order] - 1}]
       set tail $last
-      while {$tail >= 0 && $first_stage([lindex $order $tail])} {
+      while {$tail > 0 && ($first_stage([lindex $order $tail]) || $delayed([lindex $order $tail]))} {
         incr tail -1
       }
-      if {$tail < 0} {
-        error "chain $chain holds only synchronizer first stages"
+      if {$tail == 0} {
+        error "chain $chain has no flop that may end it"
       }
       if {$tail != $last} {
         set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
