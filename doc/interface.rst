@@ -89,7 +89,7 @@ Addr    Name        Acc   Bits         Reset       Meaning
 ======  ==========  ====  ===========  ==========  ===========================================================================
 0x00    ID          RO    31:16        0xA10D      identifier
 \                         15:8         12          ``DIRECTIONS``, the build's number of interpolation directions
-\                         7:0          1 or 2      revision, 1 in revision 1 (release 1.3) and 2 in revision 2 (release 1.4)
+\                         7:0          1 or 2      revision, 1 in revision 1 (release 1.3) and 2 in revision 2 (release 1.4 on)
 0x01    CONTROL     RW    0            1           ``MAP_EN``, map hysteresis
 \                         1            1           ``LEFT_EN``, left-neighbour hysteresis
 \                         2            1           ``MAP_OUT_EN``, send the current map
@@ -112,8 +112,26 @@ reads 0 like every unused address, so firmware tells the revisions apart by
 ID[7:0]. ``WIDTH`` is stored rounded down to a multiple of 4 and
 clamped to 64 to 2,048, and ``HEIGHT`` clamped to 8 to 2,048. The counters of
 0x04 to 0x06 are kept in the pixel domain, saturate at 65,535 and are cleared by
-a pixel-domain reset. Their register copies are renewed continuously, each
-within 40 ``reg_clk`` cycles of a change. The copies are cleared at the second
+a pixel-domain reset. Each counter changes in the pixel cycle that the table
+below gives, where ``a(r, c)`` is the cycle in which raw beat ``(r, c)`` is
+taken, as the specification's section Timing at the ports defines it.
+
+==============  =================================================  ===============================================
+Counter         Counts                                             Changes in cycle
+==============  =================================================  ===============================================
+FRAMES 15:0     frames whose last RGB beat has moved               the move + 2
+FRAMES 31:16    framing errors, the first of each row              ``a`` of the beat that shows it + 3; a missing
+                                                                   ``raw_eol`` at ``a`` of the row's last beat + 3
+MISSES 15:0     pixel rows ``y`` with a missing map row            ``a(y + 2, 0) + 8`` when block 0's map row is
+                                                                   missing, otherwise while row ``y + 2`` enters
+MISSES 31:16    pixel rows ``y`` with a missing vector row         ``a(y + 2, 0) + 3``
+DROPS 15:0      map frames cut short on ``map_out``                the cycle in which the word that finds the
+                                                                   queue full is complete + 2
+DROPS 31:16     raw beats discarded while waiting for ``raw_sof``  ``a`` of the beat + 3
+==============  =================================================  ===============================================
+
+The register copies are renewed continuously, each within 40 ``reg_clk``
+cycles of its counter's change. The copies are cleared at the second
 ``reg_clk`` edge after ``pix_rst_n`` falls and at every edge while the register
 domain sees the pixel domain's reset (see Resets), so a read whose data is
 captured at the third edge or later returns 0 until they are renewed, and one
