@@ -122,16 +122,38 @@ foreach {side bottom} $channels {
   $blockage setSoft
 }
 
-# every wire between the pocket below the east column and the rest of the
-# core turns round the vector macro's south-west corner, so no cell is placed
-# in the corner's gcells, whose tracks those wires need
+# Every wire between the pocket below the east column and the rest of the
+# core turns round the vector macro's south-west corner. The rows there are
+# cut, so that the corner holds no cells and its rails no via stacks up to the
+# TopMetal1 straps, each of which would take about ten vertical tracks.
 set corner_box [[$block findInst $macros(vec)] getBBox]
-set corner_x [expr {[$corner_box xMin] / double($dbu)}]
-set corner_y [expr {[$corner_box yMin] / double($dbu)}]
 lassign $corner_keepout corner_width corner_height
-odb::dbBlockage_create $block [expr {round(($corner_x - $corner_width) * $dbu)}] \
-  [expr {round(($corner_y - $corner_height) * $dbu)}] [expr {round($corner_x * $dbu)}] \
-  [expr {round(($corner_y + $corner_height) * $dbu)}]
+set cut_x1 [expr {[$corner_box xMin] - round($corner_width * $dbu)}]
+set cut_x2 [$corner_box xMin]
+set cut_y1 [expr {[$corner_box yMin] - round($corner_height * $dbu)}]
+set cut_y2 [expr {[$corner_box yMin] + round($corner_height * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $cut_y1 || [$box yMin] >= $cut_y2 || [$box xMax] <= $cut_x1 || [$box xMin] >= $cut_x2} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set count [$row getSiteCount]
+  lassign [$row getOrigin] origin_x origin_y
+  set west [expr {max(0, ($cut_x1 - $origin_x) / $spacing)}]
+  set east [expr {min($count, ($cut_x2 - $origin_x + $spacing - 1) / $spacing)}]
+  odb::dbRow_destroy $row
+  if {$west > 0} {
+    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west $spacing
+  }
+  if {$east < $count} {
+    odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east * $spacing}] $origin_y $orient \
+      HORIZONTAL [expr {$count - $east}] $spacing
+  }
+}
 
 source $flow_dir/pins.tcl
 

@@ -62,8 +62,8 @@ set macro_halo_y 4.0
 # in a channel reached the next channel through the die margin and overflowed
 # the mouths, and the buffers of later stages still go into the channels
 set mouth_depth 416.64
-# keep-out at the vector macro's south-west corner, width and half height
-set corner_keepout {40.0 14.4}
+# rows cut at the vector macro's south-west corner, width and half height
+set corner_keepout {60.0 14.4}
 
 # pins
 set north_pin_layer Metal4
