@@ -1,11 +1,13 @@
 Revision 2 change
 =================
 
-Revision 2 of Aloe-DMS changes the register map and is made in metal alone on
-the release 1.3 layouts. Its RTL and testbench are kept as patches on release
-1.3's ``rtl/`` and ``tb/``, which stay as they are, so make still rebuilds
-release 1.3 unchanged. The register map of both revisions is given in the
-Aloe-DMS interface specification, section Registers.
+These files made revision 2 of Aloe-DMS for release 1.4, in metal alone on the
+release 1.3 layouts. They run at commit ``d0a439f``, whose Makefile includes
+``eco.mk`` and whose ``signoff/`` holds the two revision 2 levels, kept here
+under ``eco/signoff/``. From release 1.5, revision 2 is in ``rtl/`` and
+``tb/`` and both grades are laid out from it, so the patches no longer apply,
+and neither the build nor CI runs these files. The register map of both
+revisions is given in the Aloe-DMS interface specification, section Registers.
 
 =====================  ==========================================================================
 File                   Contents
@@ -22,6 +24,8 @@ File                   Contents
 ``source.mk``          the patched copy's targets below, included by ``eco.mk``
 ``fill.mk``            the change's fill and its comparison with the release's GDS, and the
                        floorplan check of the change
+``signoff/``           the sign-off configurations and limits of ``aloe_dms_eco1`` and
+                       ``aloe_dms_151mhz_eco1``
 =====================  ==========================================================================
 
 A patch is a unified diff made from the repository root against release 1.3
