@@ -136,7 +136,7 @@ bench:
 
 # the register file's own assertions, bound to it, on the runs that reset and write
 register-checks: BENCH_DIR := $(BUILD)/register_checks
-register-checks: BENCH_RUNS := $(BUILD)/register_checks/runs.txt
+register-checks: BENCH_RUNS = $(BENCH_DIR)/runs.txt
 register-checks: BENCH_FILES := tb/aloe_registers_checks.sv $(BENCH_FILES)
 register-checks:
 	@mkdir -p $(BENCH_DIR)

@@ -210,10 +210,16 @@ by a reviewer who had only the requirements and the specification.
      - A register reset falling during the pixel side's capture cycle could mix
        old bits with reset values.
      - medium
-     - The word in transfer is held in registers that no reset clears, and a
-       word captured while, or a cycle before, the other reset is seen is
-       discarded.
-     - run ``test=reset_sweep``
+     - The word in transfer is held in registers that no reset clears. Each
+       domain registers its view of the other's reset once in its own clock,
+       so every load enable, clear and select that the reset reaches changes
+       only at that clock's edge, and a word whose arrival or capture cycle
+       sees the register reset is discarded.
+     - run ``test=reset_sweep`` with resets at four points of each capture
+       cycle; ``make register-checks``: ``pixel_select_at_edge`` and
+       ``register_select_at_edge`` (every such enable and select changes only
+       at its clock's rising edge) and
+       ``capture_kept_before_register_reset``
    * - V5
      - L was not given.
      - medium
