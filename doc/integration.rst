@@ -26,22 +26,21 @@ their places, the clock trees and the routes. The chip must use each grade's
 own Liberty, SPEF and netlist, and never mix views of the two grades.
 
 ========================================  ==================  ==================
-Figure (release 1.4 sign-off runs)        126 MHz             151.2 MHz
+Figure (release 1.5 sign-off runs)        126 MHz             151.2 MHz
 ========================================  ==================  ==================
 ``pix_clk`` period in the views           7.936 ns            6.613 ns
-Synthesized cells                         83,212              85,477
-Power, typical corner, workload           110.3 mW            131.8 mW
-Static IR drop                            0.048%              0.058%
-``pix_clk`` mean insertion, slow / fast   2.307 / 0.990 ns    2.347 / 0.990 ns
-``reg_clk`` mean insertion, slow / fast   0.931 / 0.399 ns    0.893 / 0.394 ns
-SRAM read lead, slow / fast               1.29-1.31 / 0.48    1.29-1.33 / 0.49
-                                          to 0.50 ns          to 0.51 ns
+Synthesized cells                         83,097              85,376
+Power, typical corner, workload           110.2 mW            135.1 mW
+Static IR drop                            0.052%              0.072%
+``pix_clk`` mean insertion, slow / fast   2.150 / 0.943 ns    2.377 / 1.010 ns
+``reg_clk`` mean insertion, slow / fast   0.925 / 0.382 ns    0.926 / 0.397 ns
+SRAM read lead, slow / fast               1.28-1.36 / 0.49    1.28-1.31 / 0.49
+                                          to 0.55 ns          to 0.50 ns
 ========================================  ==================  ==================
 
-The SRAM read's lead is made on the capture side, by buffers ahead of each
-memory unit's capture clock gate, so the register tree and the output port
-registers keep their arrival in both grades. Each grade's views are written
-into its own build folder, ``build/layout/views`` and
+The SRAM read's lead is the clock tree stage's figure, and the Aloe-DMS
+specification (section Clocking) gives how it is made. Each grade's views are
+written into its own build folder, ``build/layout/views`` and
 ``build/aloe_dms_151mhz/layout/views``.
 
 Views
@@ -134,15 +133,14 @@ shift      20 MHz          on both clock pins in scan shift
 The block's clock trees start at its pins. The Liberty models give each port's
 timing from the clock pin, so the chip's tree can balance the block against
 the fabric. The mean insertion delays from each clock pin, from the sign-off
-runs of release 1.3 (commits ``9503d3d`` and ``29c6785``, whose layouts are
-the same), are the same in both modes:
+runs of release 1.5, are the same in both modes:
 
 ==================================  =================  =================
 Sinks, slow / fast, ns              126 MHz            151.2 MHz
 ==================================  =================  =================
-``pix_clk`` registers, mean         2.307 / 0.990      2.347 / 0.990
-``pix_clk`` registers, skew, slow   0.584              0.549
-``reg_clk`` registers, mean         0.931 / 0.399      0.893 / 0.394
+``pix_clk`` registers, mean         2.150 / 0.943      2.377 / 1.010
+``pix_clk`` registers, skew, slow   0.766              0.534
+``reg_clk`` registers, mean         0.925 / 0.382      0.926 / 0.397
 ==================================  =================  =================
 
 The SRAMs are clocked ahead of the registers on purpose, which covers their
@@ -191,7 +189,7 @@ Figures of the release run are in the README, with the run that made them.
 Spare cells
 -----------
 
-The layout holds 112 clusters of spare cells for metal-only fixes, placed on
+The layout holds 113 clusters of spare cells for metal-only fixes, placed on
 a grid over the logic, under the north pins, at and inside every macro
 channel, at the stabilizer loop and at the register file, so that no cell is
 more than about 150 um from a full cluster. Each cluster has NAND, NOR,
@@ -200,8 +198,9 @@ and an or-and gate and one scan flop with asynchronous reset
 (``sg13g2_sdfrbp_1``). Every input is tied low by the cluster's own tie cells
 and every output is open, so a spare flop is held in reset. They are named
 ``spare_<cluster>_<kind>_<n>`` and are listed in the final netlist and DEF.
-The 1,904 spare cells and 560 tie cells take 30,888 um2, 1.76% of the cell
-area, and are not counted in the block's cell figures. The set and the sites
+The 1,921 spare cells and 565 tie cells take 31,164 um2, 1.72% of the
+function's cell area at 126 MHz and 1.69% at 151.2 MHz, and are not counted in
+the block's cell figures. The set and the sites
 are given in the Aloe-DMS floorplan, section Spare cells.
 
 Fill and density
@@ -219,20 +218,22 @@ fill must keep out of the block's outline on every layer up to TopMetal1.
 TopMetal2 fill over the block is the chip's.
 
 The filled block meets every density rule of the kit on its own but TM2.c.
-Every 800 um window of Metal1 to Metal5 is at 30.2% or more, and the block's
-global figures are:
+Every 800 um window of Metal1 to Metal5 is at 27.3% or more, and the block's
+global figures (``make density-report`` on the release 1.5 layouts, equal to
+the sign-off density deck's to 0.1%) are:
 
-=========  ========  ==============  =============
-Layer      Block     Worst window    Kit's limits
-=========  ========  ==============  =============
-Metal1     36.5%     35.5%           35 to 60%
-Metal2     37.5%     31.6%           35 to 60%
-Metal3     39.0%     32.1%           35 to 60%
-Metal4     43.6%     34.0%           35 to 60%
-Metal5     41.6%     30.2%           35 to 60%
-TopMetal1  40.8%     34.8%           25 to 70%
-TopMetal2  0%        0%              25 to 70%
-=========  ========  ==============  =============
+=========  ===================  ===================  =============
+Layer      126 MHz, worst       151.2 MHz, worst     Kit's limits
+           window               window
+=========  ===================  ===================  =============
+Metal1     36.8%, 35.2%         37.0%, 35.9%         35 to 60%
+Metal2     37.0%, 29.7%         35.7%, 27.5%         35 to 60%
+Metal3     39.1%, 33.1%         37.9%, 30.9%         35 to 60%
+Metal4     43.5%, 33.7%         42.3%, 32.7%         35 to 60%
+Metal5     40.2%, 27.3%         40.1%, 29.4%         35 to 60%
+TopMetal1  40.5%, 34.5%         37.6%, 30.7%         25 to 70%
+TopMetal2  0%                   0%                   25 to 70%
+=========  ===================  ===================  =============
 
 TopMetal2 belongs to the chip's grid and fill, so its global figure is the
 chip's to meet, and the block's area counts toward it at 0%.
@@ -241,8 +242,9 @@ The own fill keeps 1.68 um from the wires of the nets on the block's most
 critical setup paths (8.2 um on TopMetal1) and off the area over and under
 them. The fill lives in the GDS alone and is not in the SPEF views. With every
 fill shape extracted as grounded metal, the worst setup slack at the slow
-corner fell by 16 ps, and hold at the fast corner did not fall. The block's
-setup slack at sign-off (+0.388 ns) covers it.
+corner fell by 0.043 ns at 126 MHz and rose by 0.055 ns at 151.2 MHz on
+builds of the release 1.3 flow (``runs/density_fill.rst``). It was not
+measured on the release 1.5 layouts.
 
 Scan
 ----
@@ -254,10 +256,15 @@ clock, with no lockup latch. Chain ``i`` runs from ``scan_in[i]`` to
 =======  =========  =====================
 Chain    Clock      Flops
 =======  =========  =====================
-0 to 6   pix_clk    1,951 each
+0 to 2   pix_clk    1,951 each
+3        pix_clk    1,952
+4 to 6   pix_clk    1,951 each
 7        pix_clk    1,952
-8        reg_clk    311
+8        reg_clk    312
 =======  =========  =====================
+
+No chain begins or ends on a register behind a memory unit's capture clock
+gate, whose clock the read's lead delays.
 
 In scan shift, ``test_mode`` and ``scan_en`` are held high and both clock pins
 carry the shift clock. In test mode the reset pins drive the flip-flops'
@@ -275,36 +282,24 @@ netlist, as the memory map lists. Nothing at the chip may connect to them.
 Revision 2
 ----------
 
-Release 1.4 adds revision 2 of both grades, ``aloe_dms_eco1`` and
-``aloe_dms_151mhz_eco1``, made in metal alone on the layouts of release 1.3.
-Its register map gains STATUS at 0x07, whose bit 0 (``SETTINGS_BUSY``) is 1
-while a written settings word has not yet reached the pixel domain, and ID[7:0]
-reads 2 in place of 1. The interface specification gives both revisions and
-the firmware steps: write the settings, read STATUS until bit 0 is 0, then
-start the frame.
+Both grades are revision 2. Its register map has STATUS at 0x07, whose bit 0
+(``SETTINGS_BUSY``) is 1 while a written settings word has not yet reached the
+pixel domain, and ID[7:0] reads 2. The interface specification gives the
+firmware steps: write the settings, read STATUS until bit 0 is 0, then start
+the frame. Firmware tells revision 1 (release 1.3) from revision 2 by ID[7:0],
+and on revision 1 the read of 0x07 returns 0, so firmware that polls STATUS
+must check the ID first.
 
-Firmware tells the revisions apart by ID[7:0], which reads 1 on release 1.3
-and 2 on revision 2. Bits 31:8 are the same on both. On revision 1 the read
-of 0x07 returns 0, so firmware that polls STATUS must check the ID first.
-
-Everything that the chip sees at the block's edge is unchanged: the ports,
-the pin places, layers and shapes, the outline and obstructions of the
-abstract (the views check holds each revision 2 LEF equal to its grade's
-release 1.3 LEF), the supply pins, the clocks, the clock trees and their
-sinks, the scan chains and the latency. The GDS differs from release 1.3's on
-Metal1 to Metal4 and Via1 to Via3 only, with the fill of those layers, and at
-151.2 MHz on one Metal5 wire of the register file and its fill. The cells and
-their places are release 1.3's.
-
-Revision 2 has its own timing models, netlist, parasitics and GDS, in
-``$(BUILD)/eco1/layout/views`` (``make eco-views``). Measured against release
-1.3's functional models at slow, typical and fast (126 MHz) and at slow
-(151.2 MHz), every port arc agrees within 6 ps. Only ``reg_clk``'s minimum
-period grows, from 3.94 to 4.54 ns at slow at 126 MHz, against its 20 ns
-period, because the new read paths are longer. The other models were held to
-each level's own static timing by the views check, within 10 ps, and not
-compared arc by arc with release 1.3's. A chip that takes revision 2 must take
-all of its views, not mix them with release 1.3's.
+Release 1.4 made revision 2 in metal alone on the release 1.3 layouts. Release
+1.5 lays both grades out anew from the RTL of revision 2, in which each domain
+also registers its view of the other domain's reset (the interface
+specification's section Resets). The outline, the pin places and the supply
+straps are fixed by the flow and are those of releases 1.3 and 1.4, the
+latency is unchanged, and the floorplan check holds the 151.2 MHz grade's
+abstract to the 126 MHz grade's. Everything inside the outline is new, so the
+chip must take all of a release's views together.
+Releases 1.4 and 1.5 both read ID[7:0] as 2, and firmware cannot tell them
+apart.
 
 What must not change
 --------------------

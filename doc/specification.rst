@@ -450,10 +450,13 @@ the free clock.
 The ``pix_clk`` tree starts at the north-middle pin, with at most 8 loads a
 buffer. The two macros of a pair hang on one clock buffer in their channel, on
 a branch taken from the root, so the macros see the edge before the registers.
-The lead is set from static timing: it pays the macros' input hold with no hold
-buffers and adds to the read path's margin, which is the tightest at placement.
-On the routed layout it is 1.46 ns at the slow corner and 0.59 ns at the fast
-one, and the macros' input setup keeps more than 2.8 ns.
+That early edge pays the macros' input hold with no hold buffers. The read's
+lead, from the latest macro clock pin of a memory unit to the earliest
+register that its reads reach, is then made on the capture side: buffers ahead
+of each unit's capture clock gate delay the registers behind it until the lead
+is at least 1.25 ns at the slow corner with derates. The register tree and the
+output port registers keep their arrival. Each grade's lead is given in the
+integration notes.
 
 Crossings between the clocks are the settings and status handshakes of the
 register file and the resets. Each crossing path is bounded by a
