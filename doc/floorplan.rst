@@ -96,6 +96,12 @@ Pin edge and back             4       via access to the metal2 pins
 Whole channel                 80      a soft blockage, so that general logic
                                       does not settle where the channel's
                                       routes leave
+Vector macro's corner         60      rows cut west of its south-west corner,
+                                      14.4 um above and below it, so that the
+                                      corner holds no cells and its rails no
+                                      via stacks up to the TopMetal1 straps,
+                                      whose tracks the wires out of the pocket
+                                      below the east column need
 ============================  ======  ==========================================
 
 Pins
@@ -170,9 +176,11 @@ buffers and clock gates to ``pix_clk`` or ``reg_clk``.
 =======  =========  =====================
 Chain    Clock      Flops
 =======  =========  =====================
-0 to 6   pix_clk    1,437 each
-7        pix_clk    1,438
-8        reg_clk    311
+0 to 2   pix_clk    1,951 each
+3        pix_clk    1,952
+4 to 6   pix_clk    1,951 each
+7        pix_clk    1,952
+8        reg_clk    312
 =======  =========  =====================
 
 A clock's flops are cut into bands of equal count from north to south, one band
@@ -180,7 +188,11 @@ a chain. A chain runs east along the upper half of its band and back west along
 the lower half, in 40 um columns taken up and down in turn, so both its ends lie
 at the west edge near the scan pins. A chain never ends on the first stage of a
 synchronizer (a flop whose data comes from the other clock's flops or from a
-constant): such a flop is moved back from the end. Each scan output gets a
+constant): such a flop is moved back from the end. Nor does a chain begin or
+end on a register behind a memory unit's capture clock gate, whose clock the
+SRAM read's lead delays, because a chain's first and last flops are port
+registers in function, and sign-off holds port registers near the mean clock
+arrival. Each scan output gets a
 buffer of its own, and the constants that drove the outputs before are removed.
 
 Spare cells
@@ -281,7 +293,7 @@ in placement, because the pins are still in function and both clocks are one
 in shift. After the first placement and the stitching, placement is redone
 timing- and routability-driven at a density of 0.70, then ports get buffers and cells are
 repaired, legalized and improved. The global placer holds the pocket below the
-east column to 60% cell density, because every wire out of the pocket passes
+east column to 50% cell density, because every wire out of the pocket passes
 the vector macro's south-west corner, whose vertical tracks overflowed by one
 once the spare cells were in. Legalization does not see the cap. One global
 route judges congestion and is not kept.
@@ -291,29 +303,29 @@ Figures of the placed design, slow corner, ideal clocks:
 ===================================  =========
 Item                                 Value
 ===================================  =========
-Utilization, cells after repair      66.5%
-Worst setup slack                    +0.236 ns
+Utilization, cells after repair      68.8%
+Worst setup slack                    +0.129 ns
 Total negative setup slack           0.000 ns
-SRAM reads                           +0.236 ns
-SRAM inputs (setup)                  +4.422 ns
-Stabilizer loop                      +2.822 ns
-Raw in, out                          +3.867, +3.418 ns
-Motion vectors in, out               +3.423, +3.237 ns
-Previous map in, out                 +2.641, +2.456 ns
-Current map in, out                  +0.942, +2.423 ns
-RGB in, out                          +0.675, +3.399 ns
-Register port in, out                +4.915, +10.025 ns
-Worst hold slack                     -0.476 ns
+SRAM reads                           +0.129 ns
+SRAM inputs (setup)                  +3.929 ns
+Stabilizer loop                      +2.106 ns
+Raw in, out                          +3.840, +3.394 ns
+Motion vectors in, out               +3.442, +3.280 ns
+Previous map in, out                 +2.765, +2.769 ns
+Current map in, out                  +1.591, +1.510 ns
+RGB in, out                          +1.139, +2.893 ns
+Register port in, out                +5.761, +10.068 ns
+Worst hold slack                     -0.472 ns
 Gcell edges over adjusted capacity   0
 ===================================  =========
 
-These figures are from ``make place`` on the DIRECTIONS = 12 netlist of the
-RTL of commit ``d91bfbf`` with the flow of commit ``4abf03d``, spare cells in
-and left out of the utilization. The clock tree stage ends with +0.624 ns, and
-the routing stage's global route has no edge over capacity before or after
-repair. All hold misses at placement are at SRAM data, mask and address
-inputs, which the early SRAM clock of the clock tree stage covers. The
-figures after routing are in the run records.
+These figures are from the placement stage of the release 1.5 layout of the
+126 MHz grade (flow of commit ``ab0fdc5``), spare cells in and left out of the
+utilization. The clock tree stage ends with +0.832 ns, and the routing stage's
+global route has no edge over capacity before or after repair. All hold misses
+at placement are at SRAM data, mask and address inputs, which the early SRAM
+clock of the clock tree stage covers. The figures after routing are in the run
+records.
 
 Make targets
 ------------
