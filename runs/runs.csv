@@ -49,3 +49,17 @@ release_1_4_151,2026-12-27,efd41b4,GDS and sign-off,0.397,0.000,0.105,0,1,195975
 release_1_4_126_eco1,2026-12-27,efd41b4,GDS and sign-off,0.596,0.000,0.106,0,1,1928693
 release_1_4_151_eco1,2026-12-27,efd41b4,GDS and sign-off,0.397,0.000,0.105,0,1,1959752
 release_1_4_126,2026-12-27,efd41b4,GDS and sign-off,0.596,0.000,0.106,0,1,1928693
+corner_pocket60_126,2026-12-27,6279580,global route,0.525,0.000,0.100,3,,
+corner_pocket50_126,2026-12-27,5023041,global route,0.292,0.000,0.098,1,,
+corner_keepout60_126,2026-12-27,5023041,global route,0.826,0.000,0.100,2,,
+corner_keepout50_126,2026-12-27,0fa3956,detailed route,0.538,0.000,0.077,0,0,
+corner_keepout50_151,2026-12-27,0fa3956,detailed route,0.216,0.000,0.045,0,0,
+scan_chain_ends_126,2026-12-27,19775e5,global route,0.892,0.000,0.099,1,,
+corner_pocket40_126,2026-12-27,19775e5,global route,0.532,0.000,0.100,1,,
+corner_pocket40_151,2026-12-27,19775e5,detailed route,0.057,0.000,0.072,0,0,
+corner_pocket35_126,2026-12-27,19775e5,detailed route,0.655,0.000,0.068,0,0,
+corner_pocket35_151,2026-12-27,19775e5,global route,0.077,0.000,0.100,2,,
+corner_rows_cut_126,2026-12-27,ab0fdc5,detailed route,0.556,0.000,0.067,0,0,
+corner_rows_cut_151,2026-12-27,ab0fdc5,detailed route,-0.002,-0.002,0.067,0,0,
+release_1_5_126,2026-12-27,ab0fdc5,GDS and sign-off,0.892,0.000,0.089,0,1,1922353
+release_1_5_151,2026-12-27,ab0fdc5,GDS and sign-off,0.181,0.000,0.113,0,1,1976223
