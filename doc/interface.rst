@@ -170,7 +170,7 @@ before it, so a frame whose ``raw_sof`` beat is accepted after that read's
 Note that even the first read that the bus allows after a settings write can
 return 0, because the transfer can end before it: at 151.2 MHz three pixel
 clock periods are shorter than one register clock period. The testbench saw
-this on 8 of 527 writes at 151.2 MHz over 17 seeds and never at 126 MHz.
+this on 8 of 527 writes at 151.2 MHz over 17 seeds and never at 126 MHz, on the register file of release 1.4.
 Firmware must therefore not wait for a 1 after a write. A 0 still means that
 the word is held.
 

@@ -1,6 +1,73 @@
 Aloe-DMS release notes
 ======================
 
+Version 1.5
+-----------
+
+Version 1.5 lays both grades out anew from the RTL of revision 2, with one
+fix: each domain of the register file registers its view of the other
+domain's reset once in its own clock, so that a reset asserted at any point of
+a cycle can no longer load part of a settings word or of a counter copy
+(``runs/reset_views.rst``). The register map, the ports, the outline, the pin
+places and the latency are those of release 1.4. The metal change of release
+1.4 and its two sign-off levels stay under ``eco/``, outside the build, and
+run at commit ``d0a439f``.
+
+Release 1.5 is commit ``9484980``. Each grade's whole sign-off run gave
+``SIGNOFF OPEN`` with 27 checks passed, drc failing only on TM2.c and goals
+only on the locked power goal of a later release, both of which
+``signoff/pending`` lists, and every own check of both grades passed
+(``runs/release_1_5.rst``). The runs recorded their figures in
+``runs/signoff.csv``. CI passed on a fresh clone of ``9484980`` in 22 min 2 s
+and rebuilt both final DEFs byte for byte. Later commits change documents and
+records.
+
+Changes from 1.4
+~~~~~~~~~~~~~~~~
+
+- RTL: revision 2 (ID 2, STATUS at 0x07) is in ``rtl/``, and
+  ``pix_reset_sampled_n`` and ``reg_reset_sampled_n`` register each domain's
+  view of the other's reset. Each domain sees the other's reset one cycle
+  later than before.
+- Testbench: the register file's assertions hold every enable and select that
+  the other domain's reset reaches to its own clock's edge, and
+  ``reset_sweep`` asserts resets at four points of the capture cycles. They
+  fail on the unfixed register file.
+- Floorplan: the rows at the vector macro's south-west corner are cut, which
+  takes the via stacks of three TopMetal1 straps off the corner's gcells, and
+  the pocket below the east column is held to 50% density by the global
+  placer (was 60%).
+- Scan: no chain begins or ends on a register behind a memory unit's capture
+  clock gate, which the read's lead delays.
+- Specifications: the vector port's rate while rows are stabilized, the order
+  in which ring slots and vector banks are freed, the ``map_out`` queue's
+  depth, ``raw_ready``'s credit rule in cycles, ``a(r, c)`` of a queued beat,
+  ``reg_ack``'s edge, the first cycle after a reset, the settings after either
+  reset, the cycle in which each counter changes, frames taller than the
+  ring, and how the SRAM read's lead is made.
+- The locked limits carry power goals of 99.3 and 118.6 mW for a later
+  release, which stand pending with this release's figures.
+
+Figures
+~~~~~~~
+
+=============================  ==============  ==============
+Figure                         126 MHz         151.2 MHz
+=============================  ==============  ==============
+Setup at slow                  +0.892 ns       +0.181 ns
+Hold at fast                   +0.089 ns       +0.113 ns
+Port skew at slow              0.068 ns        0.102 ns
+Power, typical, workload       110.2 mW        135.1 mW
+Synthesized cells              83,097          85,376
+=============================  ==============  ==============
+
+Open items
+~~~~~~~~~~
+
+- TM2.c and the power goals stand in ``signoff/pending`` for both grades.
+- Releases 1.4 and 1.5 both read ID[7:0] as 2.
+- The README lists the others.
+
 Version 1.4
 -----------
 
@@ -43,8 +110,8 @@ Changes from 1.3
   (``runs/power_grades.rst``). New checks of the map and vector ports' rate and
   a 64 x 2,048 frame kill two survivors of a second draw of mutants
   (``runs/mutants_seed2.rst``).
-- The specification gives the vector port's rate into free banks as the RTL
-  has it, and the interface specification both register maps.
+- The specification gives the vector port's rate into free banks with no
+  frame running, and the interface specification both register maps.
 - The 67 nets above the flow's transition limit are traced to the tie-high
   buffer tree (``runs/transition_nets.rst``), with its fix for the next
   rebuild.
