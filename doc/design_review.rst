@@ -533,7 +533,8 @@ The plan of revision 2, a STATUS register and a new revision ID made in metal
 on the layouts of release 1.3, was reviewed with the requirements, the plan,
 the register file's RTL, the interface description, the spare-cell plan, the
 flow's timing ECO stage and fill, the release 1.3 layout and the sign-off
-command's help.
+command's help. The checks that these rows name are release 1.4's and run at
+commit ``d0a439f``, since release 1.5 builds revision 2 from the RTL.
 
 .. list-table::
    :header-rows: 1
