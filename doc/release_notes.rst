@@ -13,14 +13,13 @@ places and the latency are those of release 1.4. The metal change of release
 1.4 and its two sign-off levels stay under ``eco/``, outside the build, and
 run at commit ``d0a439f``.
 
-Release 1.5 is commit ``9484980``. Each grade's whole sign-off run gave
-``SIGNOFF OPEN`` with 27 checks passed, drc failing only on TM2.c and goals
-only on the locked power goal of a later release, both of which
-``signoff/pending`` lists, and every own check of both grades passed
-(``runs/release_1_5.rst``). The runs recorded their figures in
-``runs/signoff.csv``. CI passed on a fresh clone of ``9484980`` in 22 min 2 s
-and rebuilt both final DEFs byte for byte. Later commits change documents and
-records.
+Release 1.5 is commit ``9815f23``. ``make signoff`` on a fresh clone of it
+built both grades and gave ``SIGNOFF OPEN`` for each with 28 checks passed,
+the record check among them, drc failing only on TM2.c and goals only on the
+locked power goal of a later release, both of which ``signoff/pending``
+lists, and every own check of both grades passed (``runs/release_1_5.rst``).
+CI passed on a fresh clone of ``9484980``, the same build, in 22 min 2 s.
+Later commits change documents and records.
 
 Changes from 1.4
 ~~~~~~~~~~~~~~~~

@@ -1,60 +1,69 @@
 Release 1.5 sign-off
 ====================
 
-Release 1.5 lays both grades out anew from the RTL of revision 2 with the
-register file's reset views registered (``runs/reset_views.rst``). Its
-sign-off ran in the working checkout, with ``build/`` linked to a scratch
-folder, in these steps:
+Release 1.5 is commit ``9815f23``. It lays both grades out anew from the RTL
+of revision 2 with the register file's reset views registered
+(``runs/reset_views.rst``).
+
+Release run
+-----------
+
+``make signoff`` ran on a fresh clone of ``9815f23`` (``/work/rel15``, with
+``build/`` linked to an empty scratch folder) and took 1 h 34 min 35 s on 15
+cores: both grades' synthesis, layout, fill, views and equivalence side by
+side (16 min), each grade's whole sign-off run in turn (37 and 40 min), then
+the own checks of both grades. It ended ``signoff steps passed``::
+
+  == signoff-all aloe_dms 19:45:25
+  OPEN  drc          3 of 4 items passed, 2220 s
+  OPEN  goals        8 of 9 items passed, 0 s
+          fail power_mw: 110.17 (at most 99.3) [open: ...]
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN aloe_dms (not signed off): 28 passed; open: drc, goals; not applicable: frozen, rebuilt, levels, faults
+  == signoff-all aloe_dms_151mhz 20:22:34
+  OPEN  drc          3 of 4 items passed, 2389 s
+  OPEN  goals        8 of 9 items passed, 0 s
+          fail power_mw: 135.05 (at most 118.6) [open: ...]
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN aloe_dms_151mhz (not signed off): 28 passed; open: drc, goals; not applicable: frozen, rebuilt, levels, faults
+
+The own checks passed on both grades: the floorplan check with the 151.2 MHz
+abstract against the 126 MHz one, the views check, the macro and TopMetal2
+checks, the fill's bad cases, scan shift (9 of 9 chains) and the X check. The
+final DEFs have sha256 ``033391c3eff2`` (126 MHz) and ``fbbae1f31a93``
+(151.2 MHz), byte for byte those of the candidate runs below and of CI on a
+fresh clone of ``9484980``, which passed ``.ci/run`` with an empty ``HOME`` in
+22 min 2 s.
+
+Candidate runs
+--------------
+
+The figures of ``runs/signoff.csv`` were recorded before, in the working
+checkout:
 
 - Synthesis of both grades ran from the RTL of commit ``6279580``, which later
   commits leave unchanged. ``make signoff-layouts`` at commit ``ab0fdc5``, with
   every layout folder removed first, built both grades side by side from the
-  synthesized netlists: floorplan to fill, views and equivalence. It took
-  17 min on 15 cores. The final DEFs have sha256 ``033391c3eff2`` (126 MHz) and
-  ``fbbae1f31a93`` (151.2 MHz).
+  synthesized netlists in 17 min.
 - ``make GRADE=aloe_dms signoff-all SIGNOFF_RUN_OPTIONS=--record`` ran at
   commit ``ba04c41`` (38 min), and the same for ``aloe_dms_151mhz`` at commit
-  ``4bc6d93`` (about 40 min), one after the other with nothing heavy beside them.
-  The commits after ``ab0fdc5`` change documents, records, the testbench's
-  README and the run list path of ``make register-checks``, and no RTL,
-  testbench run, constraint or layout script.
-- The project's own checks then ran on both layouts: ``check-floorplan-grades``,
-  ``check-macros-grades``, ``check-tm2-grades``, ``check-fill-cases``,
-  ``scan-sim-grades`` and ``xcheck-grades``, the steps of ``make signoff``
-  after the sign-off runs. All passed.
-
-This is not a single ``make signoff`` from a clean clone. CI, run on a fresh
-clone of commit ``9484980`` with an empty ``HOME`` (``.ci/run``, 22 min 2 s),
-rebuilt both grades from the RTL and gave final DEFs byte for byte those
-above, so the release layouts come from committed files alone. CI stops at
-the unfilled GDS and runs sign-off's lock, design, bench, coverage, mutant and
-layout checks, which passed.
+  ``4bc6d93`` (about 40 min), one after the other with nothing heavy beside
+  them. Both gave ``SIGNOFF OPEN`` with 27 checks passed and the record
+  written, not compared. The commits after ``ab0fdc5`` change documents,
+  records, the testbench's README and the run list path of
+  ``make register-checks``, and no RTL, testbench run, constraint or layout
+  script.
+- The own checks then ran on both layouts and passed.
 
 Results
 -------
-
-Both runs ended ``SIGNOFF OPEN`` with 27 checks passed::
-
-  == signoff-all aloe_dms
-  OPEN  drc          3 of 4 items passed, 2214 s
-          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: ...]
-  OPEN  goals        8 of 9 items passed, 0 s
-          fail power_mw: 110.17 (at most 99.3) [open: ...]
-  N/A   record       16 figures were written to runs/signoff.csv, not compared
-  SIGNOFF OPEN aloe_dms (not signed off): 27 passed; open: drc, goals; not applicable: frozen, rebuilt, levels, faults, record
-  == signoff-all aloe_dms_151mhz
-  OPEN  drc          3 of 4 items passed, 2385 s
-  OPEN  goals        8 of 9 items passed, 0 s
-          fail power_mw: 135.05 (at most 118.6) [open: ...]
-  SIGNOFF OPEN aloe_dms_151mhz (not signed off): 27 passed; open: drc, goals; not applicable: frozen, rebuilt, levels, faults, record
 
 The drc check failed only on TM2.c, the global TopMetal2 minimum, since the
 block draws no TopMetal2, which belongs to the chip's grid and fill. Every
 other rule of the main, extra and density decks was clean, and LVS passed.
 The goals failed only on the locked power goals of a later release, each
-10% below release 1.4's figure. Both stand in ``signoff/pending``. With
-``--record`` the runs wrote their figures into ``runs/signoff.csv`` and
-compared none, so the record check stands for the next run.
+10% below release 1.4's figure. Both stand in ``signoff/pending``. The figures
+of the candidate runs:
 
 ================================  ==============  ==============
 Figure                            126 MHz         151.2 MHz
@@ -79,7 +88,5 @@ power from 110.3 to 110.2 mW and from 131.8 to 135.1 mW.
 Not checked
 -----------
 
-The release layouts were not rebuilt in a second checkout for sign-off, and
-the sign-off runs were not repeated without ``--record``. The fill's effect
-on timing, the resistance corners and the power comparison of the two grades
-were not measured on these layouts.
+The fill's effect on timing, the resistance corners and the power comparison
+of the two grades were not measured on these layouts.

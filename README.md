@@ -29,20 +29,17 @@ revision 2 of the register map, with a STATUS register and ID[7:0] at 2
 The pictures show the final layouts of the 126 MHz grade (left) and the
 151.2 MHz grade (right) of release 1.5.
 
-**Both grades: release 1.5, sign-off open on TM2.c and the power goal.** Each
-grade's whole sign-off run (`make GRADE=... signoff-all
-SIGNOFF_RUN_OPTIONS=--record`, sign-off 1.6d) gave `SIGNOFF OPEN` with 27
-checks passed. drc failed only on TM2.c, the global TopMetal2 minimum, which
-`signoff/pending` lists because TopMetal2 is the chip's layer, and goals
-failed only on `power_mw`, the locked goals of 99.3 and 118.6 mW that a later
-release is to meet, which `signoff/pending` lists with the figures of 110.2
-and 135.1 mW. The runs recorded their figures in `runs/signoff.csv`, so their
-record check compared nothing (`runs/release_1_5.rst`). Every own check of
-both grades passed beside them (floorplan, macros, TopMetal2, fill cases,
-scan and X checks). The layouts were built by the flow of commit `ab0fdc5`,
-and the runs were made at commits `ba04c41` and `4bc6d93`, which change no
-RTL, testbench run, constraint or layout script. CI on a fresh clone of
-release 1.5's commit `9484980` rebuilt both final DEFs byte for byte. Release 1.0 (commit `7715531`, without fill or density rules)
+**Both grades: release 1.5, sign-off open on TM2.c and the power goal.**
+`make signoff` on a fresh clone of commit `9815f23` (sign-off 1.6d, 1 h 35 min)
+built both grades from the RTL and gave `SIGNOFF OPEN` for each with 28
+checks passed, the record check among them. drc failed only on TM2.c, the
+global TopMetal2 minimum, which `signoff/pending` lists because TopMetal2 is
+the chip's layer, and goals failed only on `power_mw`, the locked goals of
+99.3 and 118.6 mW that a later release is to meet, which `signoff/pending`
+lists with the figures of 110.2 and 135.1 mW. Every own check of both grades
+passed beside them (floorplan, macros, TopMetal2, fill cases, views, scan and
+X checks). The final DEFs are byte for byte those of the candidate runs that
+recorded the figures (`runs/release_1_5.rst`). Release 1.0 (commit `7715531`, without fill or density rules)
 gave `SIGNOFF PASS` and stays the last release signed off in full.
 
 Release 1.5 lays both grades out anew from the RTL of revision 2, in which
@@ -54,8 +51,9 @@ and two sign-off levels (`aloe_dms_eco1`, `aloe_dms_151mhz_eco1`) stay under
 
 ## Targets and results
 
-Figures are from the sign-off runs of release 1.5 (sign-off 1.6d, at
-commits `ba04c41` and `4bc6d93` on the layouts of `ab0fdc5`,
+Figures are from the candidate sign-off runs of release 1.5 (sign-off 1.6d,
+on the layouts of commit `ab0fdc5`, which the release run of `9815f23`
+rebuilt byte for byte and whose figures its record check held within 2%,
 `runs/release_1_5.rst`) and from the testbench runs they made, and the timing
 and clock records are made from those runs. Timing is with extracted
 parasitics, 5% derates and the locked uncertainties, at the slow corner
@@ -200,7 +198,7 @@ densities equal those of the sign-off density deck to 0.1%.
 
 ## Release
 
-Release 1.5 is commit `9484980`, release 1.4 is commit `efd41b4`, release
+Release 1.5 is commit `9815f23`, release 1.4 is commit `efd41b4`, release
 1.3 is commit `29c6785`, release 1.2 is commit `9cb7a30`, release 1.1 is
 commit `4abf03d` and release 1.0 is commit `7715531` (`doc/release_notes.rst`).
 Each stays buildable from its own commit (`git checkout`, then
@@ -262,7 +260,8 @@ Every layout and record target works on one grade, chosen by `GRADE`
 about 30 GB of the machine's 47 GB, and a second heavy job beside it gets
 runs killed for memory. On 15 cores both grades' layouts took 17 min from
 the synthesized netlists, and each grade's whole sign-off run 38 to 42
-minutes, over half of it in the kit's DRC decks (`runs/release_1_5.rst`).
+minutes, over half of it in the kit's DRC decks, and `make signoff` on a fresh
+clone 1 h 35 min in all (`runs/release_1_5.rst`).
 
 CI runs `make test` (`.ci/run`, which installs the packages that the scripts
 use) with an empty `HOME`. It takes both grades in full, side by side. On a
