@@ -263,8 +263,10 @@ short queue ahead of the vector banks and does not look ahead to that queue's
 next read. Into free banks the vector port therefore takes two words in any
 three cycles while no pixel row is stabilized. While rows are, each 16-pixel
 block's vector read takes the single-port macro for a cycle ahead of the
-queue, and the port takes at least one word in any three cycles (five in eight
-along a row and four in eight at a row start).
+queue, and the port takes at least one word in any three cycles. How many
+words a longer window holds depends on where the reads fall against the
+port's pattern and on what the queue holds when an offer resumes, so no
+higher rate should be assumed.
 
 The ring holds 16 map rows and the vector banks two block rows. Slots and
 banks are freed in the order in which they were filled, each once the pixel

@@ -149,11 +149,11 @@ densities equal those of the sign-off density deck to 0.1%.
   mutants (seed 2) was made on the release 1.3 RTL, 86.7% of all and 90% of
   control, and its six survivors change no port in any run
   (`runs/mutants_seed2.rst`). It was not drawn again.
-- The specification had said that the vector port takes two words in any
-  three cycles into free banks. That holds while no pixel row is stabilized,
-  and while rows are the port takes at least one word in any three (five in
-  eight along a row). The specification now says so, and the RTL is
-  unchanged.
+- Into free banks the vector port takes two words in any three cycles while
+  no pixel row is stabilized, and at least one word in any three while rows
+  are, since each block's vector read takes the macro for a cycle. No higher
+  rate over a longer window holds in every case (specification, section
+  Previous map and vectors).
 - At 151.2 MHz even the first read that the register bus allows after a
   settings write can return `SETTINGS_BUSY` as 0, since three pixel clock
   periods are shorter than one register clock period (8 of 527 writes in the
