@@ -314,10 +314,18 @@ RTL were changed.
      - high
      - Samples between two sites are interpolated with the crossing fraction
        in eighths. The unique best on an edge is a property of the
-       specification, held for D = 4, 8 and 12 with an edge that rises over
-       2 pixels. The failing cases of sharper edges are stated there.
+       specification, held for D = 4 and 8 with an edge that rises over
+       2 pixels, and at D = 12 except for an edge that red or blue carries
+       alone, or with green and the centre's colour stepping little beside
+       it, at 30, 60, 120 and 150 degrees through a centre of the other of
+       these two colours: there the edge reaches only four sites of its
+       colour, and a neighbouring direction, 15 degrees away, wins. The
+       failing cases of sharper edges and of those edges are stated there.
      - model check (a), an edge at every direction's angle in every Bayer
-       phase for each D
+       phase for each D, with colour pairs none of which steps red or blue
+       alone; edges in red or blue alone are swept by the specification's
+       rules outside the model check (run record Direction properties in the
+       model check), and no check holds them
    * - D2
      - Interpolated samples lower the noise floor. With noise of 8 LSB on a
        flat field at D = 8 and nine terms a direction, the interpolated

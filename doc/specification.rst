@@ -110,7 +110,20 @@ and 12, in every Bayer phase, are:
   over 1 pixel, black to white in phase RGGB, the 22.5 degree edge at D = 8
   scores 40,104 for 0 degrees against 42,588 for 22.5, and the 15 degree edge at
   D = 12 scores 26,552 for 0 degrees against 47,027 for 15. At D = 4 a rise over
-  1 pixel is held too.
+  1 pixel is held too. At D = 12 an edge that red or blue carries alone is not
+  held at 30, 60, 120 and 150 degrees through a centre of the other of these
+  two colours, where the edge reaches only the four diagonal sites of its
+  colour: with red from 0 to 1,024 and green and blue at 0, in phase BGGR, the
+  30 degree edge through a blue centre scores 676 for 15 degrees against 1,034
+  for 30. Nor is such an edge held while green and the centre's colour step
+  little beside it: with red from 637 to 3,087, green from 3,808 to 3,852 and
+  blue from 552 to 622, the 120 degree edge through a blue centre scores 2,264
+  for 105 degrees against 2,602 for 120. With red from 0 to 1,024 at 30 or
+  120 degrees through a blue centre, a step of green alone or of blue alone of
+  77 or less can fail, and one from 78 to 1,024 holds. A sweep by these rules
+  over the levels 0, 1,024, 2,048, 3,072 and 4,095 of each colour, which the
+  model check does not make, holds every edge at D = 4 and 8, and at D = 12
+  every edge in which more than one colour steps.
 - Equal noise floor. On a flat field with independent noise, every
   direction's mean score is within 1/16 of every other's.
 - At the frame edges mirroring makes the window symmetric, so the terms of an

@@ -157,3 +157,61 @@ still far worse on the grating. Only the green tables and the testbench's
 bit-exact comparison with the RTL hold that arithmetic. A weight error alone
 does not move an edge's best direction either, and is caught by the noise
 and tables lines.
+
+Edges in red or blue alone
+--------------------------
+
+The specification had stated the unique best on an edge for every ``A`` and
+``B`` of each colour, with an edge that rises over 2 pixels, at D = 4, 8 and
+12. The model check's four colour pairs (black to white, two greys, red and
+green falling as blue rises, green alone) never step red or blue alone. At
+D = 12 such an edge is not held: at a blue centre the window's red sites are
+only the four at ``(+-1, +-1)``, and at 30, 60, 120 and 150 degrees their
+terms rank the neighbouring direction, 15 degrees away, below the edge's own.
+The RTL computes the scores by the rules, so only the specification's
+property changed; it now states these cases.
+
+``python3 scripts/edge_colours.py`` scores edges by the specification's rules
+with the terms that ``scripts/direction_terms.py`` tabulates (the tables in
+``rtl/aloe_direction_pkg.sv``, which the model check's ``tables`` lines
+compare with the model's own terms). It was run at the commit that adds it,
+in 8 s, and printed:
+
+::
+
+  case D=12 k=2 centre B, R 0 to 1024, G 0 to 0, B 0 to 0: k=1 scores 676, k=2 scores 1034, lowest k=1
+  case D=12 k=2 centre R, R 0 to 0, G 0 to 0, B 0 to 1024: k=1 scores 676, k=2 scores 1034, lowest k=1
+  case D=12 k=8 centre B, R 0 to 4095, G 2048 to 2048, B 2048 to 2048: k=7 scores 2694, k=8 scores 4163, lowest k=7
+  case D=12 k=8 centre B, R 637 to 3087, G 3808 to 3852, B 552 to 622: k=7 scores 2264, k=8 scores 2602, lowest k=7
+  grid D=4: 15500 level sets at each of 4 directions and 4 centre colours; 0 one-colour and 0 other (set, direction, centre) cases not held
+  grid D=8: 15500 level sets at each of 8 directions and 4 centre colours; 0 one-colour and 0 other (set, direction, centre) cases not held
+  grid D=12: 15500 level sets at each of 12 directions and 4 centre colours; 4000 one-colour and 0 other (set, direction, centre) cases not held
+    grid D=12 k=2 centre R: 500 one-colour (B 500) and 0 other level sets not held
+    grid D=12 k=2 centre B: 500 one-colour (R 500) and 0 other level sets not held
+    grid D=12 k=4 centre R: 500 one-colour (B 500) and 0 other level sets not held
+    grid D=12 k=4 centre B: 500 one-colour (R 500) and 0 other level sets not held
+    grid D=12 k=8 centre R: 500 one-colour (B 500) and 0 other level sets not held
+    grid D=12 k=8 centre B: 500 one-colour (R 500) and 0 other level sets not held
+    grid D=12 k=10 centre R: 500 one-colour (B 500) and 0 other level sets not held
+    grid D=12 k=10 centre B: 500 one-colour (R 500) and 0 other level sets not held
+  bound D=12 k=2 centre B, red 0 to 256: largest green step not held 20, largest blue step not held 19
+  bound D=12 k=8 centre B, red 0 to 256: largest green step not held 22, largest blue step not held 18
+  bound D=12 k=2 centre B, red 0 to 512: largest green step not held 41, largest blue step not held 41
+  bound D=12 k=8 centre B, red 0 to 512: largest green step not held 41, largest blue step not held 41
+  bound D=12 k=2 centre B, red 0 to 1024: largest green step not held 76, largest blue step not held 77
+  bound D=12 k=8 centre B, red 0 to 1024: largest green step not held 76, largest blue step not held 76
+  bound D=12 k=2 centre B, red 0 to 2048: largest green step not held 157, largest blue step not held 156
+  bound D=12 k=8 centre B, red 0 to 2048: largest green step not held 157, largest blue step not held 156
+  bound D=12 k=2 centre B, red 0 to 4095: largest green step not held 313, largest blue step not held 310
+  bound D=12 k=8 centre B, red 0 to 4095: largest green step not held 313, largest blue step not held 310
+
+Every red-alone level set fails at a blue centre at 30, 60, 120 and 150
+degrees, and every blue-alone set at a red centre; no set in which two or
+three colours step fails on these levels, and D = 4 and 8 hold every set.
+The bound lines step green alone or blue alone with the red edge, from 0 up
+to red's step, at 30 and 120 degrees through a blue centre: the largest
+failing step is between 7.0% and 8.6% of red's. Neither the bound nor the
+grid is a proof: steps of green and blue together beside red, levels off the
+grid and the bound at other angles were not swept, and no check of the
+project holds these figures. Only the testbench's bit-exact comparison with the
+RTL and the model check hold the scores' arithmetic.

@@ -136,8 +136,13 @@ densities equal those of the sign-off density deck to 0.1%.
   placement was tried in two forms and lost setup slack both times
   (`runs/grade_151mhz_closure.rst`). It is in the flow as an option, off.
 - The unique best direction on an edge is specified and checked for edges
-  that rise over 2 pixels. Sharper edges are not held at D = 8 and 12 (the
-  failing cases are in the specification).
+  that rise over 2 pixels. Sharper edges are not held at D = 8 and 12. At
+  D = 12 neither is an edge that red or blue carries alone, or with green and
+  the centre's colour stepping little beside it, at 30, 60, 120 and 150
+  degrees through a centre of the other of these two colours. The failing
+  cases are in the specification, section Gradients and directions; the
+  sweep that bounds them is in `runs/model_direction_checks.rst`, and the
+  model check's colour pairs hold no such edge.
 - With `test_mode` high, a settings transfer that starts as a pixel reset ends
   can be lost, because the resets bypass the synchronizers. The interface
   specification restricts resets in function to `test_mode` low; the RTL is
@@ -252,6 +257,7 @@ Every layout and record target works on one grade, chosen by `GRADE`
 | `make records` | the limiting paths, clock insertion delays and hold buffers of the final layout from its sign-off run (`runs/timing_paths.rst`, `runs/clock_trees.rst`, and `_151mhz` for that grade) |
 | `make layout-picture`, `make spare-picture`, `make fill-picture` | the pictures above (`LAYOUT_PICTURE=doc/images/layout_151mhz.png` for the faster grade), one spare cluster with the Metal3 and Metal4 fill round it (`doc/images/layout_spares.png`, `layout_fill.png`), and the fill detail in the fill record |
 | `make directions` | trial synthesis at DIRECTIONS 4, 8 and 12 |
+| `python3 scripts/edge_colours.py` | the scores of edges whose colours step by different amounts, by the specification's rules, at D = 4, 8 and 12 (`runs/model_direction_checks.rst`); it prints figures and does not pass or fail |
 | `make memory-map` | the macro table of `doc/memory_map.rst` from the final DEF |
 | `make bench` | every testbench run in the simulator |
 | `make signoff` | both grades rebuilt side by side, each grade's whole sign-off run in turn, and the project's own checks of both |
